@@ -1,0 +1,132 @@
+.. ==========================================================================
+.. design_review.rst : review findings and the tests that cover them
+.. ==========================================================================
+
+==========================
+Pasubio-TF design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each finding is listed in the table
+below with its failing case, its severity, the fix and the test or run
+that covers it. Bench runs are named as ``signoff`` names them
+(``test=NAME``), and runs as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 40 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A five-hit track read through six-hit pre-estimate constants leaks its azimuth into the curvature and selects the wrong momentum bin
+     - serious
+     - The missing slot is filled along R' before the pre-estimate (specification section 4.3)
+     - ``test=fill``; model check ``fill_matches_six_hit``
+   * - R2
+     - Macro read data used after its read cycle is unknown from the second hit on, and ``u_pre`` words are overwritten by the next candidate
+     - serious
+     - One fit row a cycle, each macro read in the cycle before its row; ``u_pre`` words registered and carried with the candidate
+     - ``test=spacing``, ``test=workload``
+   * - R3
+     - The kit's macro models OR a write into the old word, so cleared bits stay set after a reload
+     - serious
+     - The project's own macro models overwrite, and the sign-off configuration names them
+     - ``test=reload``
+   * - R4
+     - One or three fit columns would need both planes' rows in one macro
+     - serious
+     - Twelve macros, one row each, at every column count
+     - elaboration check in ``tf_fit_array``; the bench
+   * - R5
+     - Registered AHB inputs cannot answer an address phase in time
+     - serious
+     - Inputs decoded before the first flip-flop, zero-wait IDLE and BUSY, ``ahb_hreadyout`` high when idle
+     - ``test=ahb``
+   * - R6
+     - A main reset during a bridge transfer hangs the bus or replays the access after the reset
+     - serious
+     - ERROR and a sticky flag, the request seen low before a new one, wide words committed only whole
+     - ``test=resets``
+   * - R7
+     - AHB memory reads while running change a candidate's constants
+     - serious
+     - Memory, table and configuration accesses answer ERROR unless the fitter is stopped and drained
+     - ``test=busy``
+   * - R8
+     - The planned M7 share cannot hold the static drop over the fit section
+     - serious
+     - The drop is shared 2.4% vertical and 0.6% below, and the M7 pitch follows the load map
+     - static IR run (open)
+   * - R9
+     - The output budget leaves out the clock insertion delay
+     - serious
+     - Port delays count from the mean arrival, and the tree targets at most 300 ps of insertion
+     - post-tree timing run (open)
+   * - R10
+     - Seventeen chains cannot be balanced to 5% across two domains
+     - serious
+     - Sixteen main chains balanced to 5%, the fabric chain its own length
+     - scan check and shift simulation (open)
+   * - R11
+     - Counters saturate within seconds and only a reset clears them
+     - minor
+     - CLEAR bit in CTRL
+     - ``test=counters``
+   * - R12
+     - The fit macro rows do not fit the middle third of the width
+     - minor
+     - Extents derived from the LEF sizes by the floorplan script
+     - floorplan check in CI
+   * - R13
+     - The size table leaves out SRAM hold buffers and undercounts the velocity table
+     - minor
+     - Rows added to the size table
+     - cell count after hold repair (open)
+   * - R14
+     - Ties in the time fit and the selector are undefined
+     - minor
+     - A fixed tie order (specification sections 4.7 and 4.8)
+     - ``test=ties``
+
+2 Second review
+===============
+
+A second reading of the plan gave the cases below. Each held for the plan,
+and each is fixed in the specification and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 40 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A ``rst_n`` pulse of 1 ns is missed by the slave's synchronizer, so a waiting read hangs the bus until ``hresetn``
+     - serious
+     - ``rst_n`` clears an ``hclk`` flip-flop with D tied high ahead of the synchronizer
+     - ``test=resets``
+   * - S2
+     - Reset assertion is untimed at synchronously reset flip-flops, so an SRAM address can clear before its write enable
+     - serious
+     - Two timed flip-flops after each reset synchronizer drive every synchronous reset
+     - ``test=resets``; timing of the reset flip-flops
+   * - S3
+     - The first AHB transfer after ``hresetn`` rises is acknowledged while the slave is still in reset, and lost
+     - serious
+     - Address-phase and response flip-flops reset directly by ``hresetn``; wait states until the reset has ended
+     - ``test=resets``
+   * - S4
+     - Interleaved writes of two wide words commit a mixed word
+     - serious
+     - The staging register keeps the macro and word address, and a part for another word clears the arrival flags
+     - ``test=resets``

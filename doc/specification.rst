@@ -1,0 +1,544 @@
+.. ==========================================================================
+.. specification.rst : Pasubio-TF block specification
+.. ==========================================================================
+
+===========================================
+Pasubio-TF time-of-flight track fitter
+===========================================
+
+1 Description
+=============
+
+Pasubio-TF is the time-of-flight track fitter of one azimuthal sector of a
+level-1 track-trigger ASIC. It takes a 400-bit candidate from the pattern
+matcher on its left edge and returns a 128-bit result to the duplicate-removal
+block on its right edge. It accepts one candidate every six cycles of the
+1.06 GHz main clock (176.7 million candidates per second) and answers every
+accepted candidate at one fixed latency. There is no backpressure.
+
+The fit follows the hit-transformation method of "A High-performance Track
+Fitter for Use in Ultra-fast Electronics" (sections 3 and 4). A linear
+pre-estimate gives the curvature and polar slope of the track. Each hit is
+moved onto an ideal cylinder of radius R' with the third-order polynomial of
+section 3 of that paper, and a second linear fit on the moved hits gives the
+track parameters and the chi-square components. The constant sets are
+selected by region, momentum bin and missing-hit pattern (section 4 of the
+paper). A time fit under the pion, kaon and proton velocity hypotheses
+follows, with one refit that drops the worst hit.
+
+The block is one flat hard macro on ASAP7 with the metal stack cut to M1 to
+M7. It holds about 50,000 standard cells and 19 SRAM macros. A 32-bit
+AHB-Lite port on the fabric clock loads constants and the velocity table
+while the fitter is stopped, and reads counters.
+
+2 Ports
+=======
+
+The ports are listed in the table below. The ``hit_`` and ``res_`` ports are
+registered at the block edge with no logic between a pin and its first or
+last flip-flop. The AHB select, ready and transfer type are decoded before
+their first flip-flop, so that ``ahb_hreadyout`` falls in the first cycle of
+a data phase, and the AHB outputs come straight from flip-flops.
+
+=================== ===== === ============ ====== ==========================================
+Port                Width Dir Clock        Edge   Function
+=================== ===== === ============ ====== ==========================================
+``clk``             1     in               bottom main clock, 943 ps
+``rst_n``           1     in               bottom main-domain reset, active low
+``hclk``            1     in               bottom fabric clock, 4.0 ns
+``hresetn``         1     in  hclk         bottom fabric-domain reset, active low
+``hit_valid``       1     in  clk          left   candidate valid
+``hit_data``        400   in  clk          left   candidate word (section 3.1)
+``res_valid``       1     out clk          right  result valid, one cycle per result
+``res_data``        128   out clk          right  result word (section 3.2)
+``ahb_hsel``        1     in  hclk         bottom AHB-Lite slave select
+``ahb_haddr``       16    in  hclk         bottom byte address
+``ahb_htrans``      2     in  hclk         bottom transfer type
+``ahb_hwrite``      1     in  hclk         bottom write
+``ahb_hsize``       3     in  hclk         bottom transfer size, word only
+``ahb_hready``      1     in  hclk         bottom bus ready
+``ahb_hwdata``      32    in  hclk         bottom write data
+``ahb_hrdata``      32    out hclk         bottom read data
+``ahb_hreadyout``   1     out hclk         bottom slave ready
+``ahb_hresp``       1     out hclk         bottom slave response, 1 = ERROR
+``scan_en``         1     in               bottom scan shift enable
+``test_mode``       1     in               bottom test mode, bypasses reset synchronizers
+``scan_in``         17    in  clk or hclk  bottom scan chain inputs
+``scan_out``        17    out clk or hclk  bottom scan chain outputs
+=================== ===== === ============ ====== ==========================================
+
+3 Data formats
+==============
+
+All signed fields are two's complement. The functions used in section 4 are
+defined here once.
+
+* ``sat_s(x, n)`` clamps an integer to the range -2^(n-1) to 2^(n-1)-1.
+* ``min_u(x, m)`` is the smaller of x and m.
+* ``asr(x, k)`` is an arithmetic shift right, the floor of x / 2^k.
+* ``k6(x)`` is ``asr(x * 10923, 16)``, a division by six.
+
+Every product and sum in section 4 is exact, and only the functions above
+round or limit a value.
+
+3.1 Candidate word
+------------------
+
+The candidate word holds a region tag in bits 3 to 0 and six hit slots of 66
+bits. Slot k (k = 0 to 5, innermost layer first) starts at bit 4 + 66k. Its
+fields are listed in the table below, from the low bit of the slot.
+
+========= ====== ====== ======================= =====================
+Field     Bits   Type   Unit                    Range
+========= ====== ====== ======================= =====================
+valid     0      flag   layer-valid bit
+module    8:1    uns    module number           0 to 255
+phi       24:9   signed 2^-16 rad               +-0.5 rad in the sector
+z         40:25  signed 1/16 mm                 +-2048 mm
+r         52:41  uns    0.5 mm                  0 to 2047.5 mm
+t         65:53  signed 1/64 ns                 +-64 ns
+========= ====== ====== ======================= =====================
+
+The region tag (0 to 15) selects the constant sets. Bits of a slot whose
+valid bit is 0 are ignored.
+
+3.2 Result word
+---------------
+
+The result word is listed in the table below.
+
+========== ======== ====== ============================================================
+Field      Bits     Type   Meaning
+========== ======== ====== ============================================================
+qpt        15:0     signed fitted curvature q/(2 rho), 2^-24 per mm
+phi0       31:16    signed fitted azimuth at the origin, 2^-16 rad
+cot        47:32    signed fitted cot(theta), 2^-12
+z0         63:48    signed fitted z at the origin, 1/16 mm
+t0         79:64    signed fitted start time of the chosen hypothesis, 1/64 ns
+chi2_rphi  90:80    uns    transverse chi-square, saturating at 2047
+chi2_rz    101:91   uns    longitudinal chi-square, saturating at 2047
+chi2_t     112:102  uns    time chi-square of the chosen hypothesis, saturating at 2047
+hyp        114:113  uns    chosen hypothesis, 0 pion, 1 kaon, 2 proton
+mask       120:115  uns    layer-valid bits of the candidate, bit k for slot k
+dropped    123:121  uns    slot dropped by the time refit, 7 for none
+region     127:124  uns    region tag of the candidate
+========== ======== ====== ============================================================
+
+With the curvature c in m^-1 and the field B in tesla, q/pT in GeV^-1 is
+2c / (0.3 B), so the field is proportional to q/pT at a fixed field.
+
+4 Function
+==========
+
+4.1 Admission
+-------------
+
+A candidate is the value of ``hit_data`` in a cycle in which ``hit_valid`` is
+high, as captured by the port flip-flops. It is accepted when the fitter
+runs, at least six cycles have passed since the last accepted candidate
+(across a stop too), and at least five of its six valid bits are set. Any other candidate is dropped
+and counted once, in the first counter that applies in this order: stopped,
+interval, too few hits. A dropped candidate has no other effect. A candidate
+with a valid bit but too few hits is counted as too few hits only when the
+fitter runs and the interval is met.
+
+The missing-hit pattern is 0 for six hits and k + 1 when slot k is missing.
+
+4.2 Calibration
+---------------
+
+Each valid slot k reads word ``module`` of calibration macro k (section 5.1)
+and applies its offsets.
+
+.. code-block:: text
+
+    phi_c = sat_s(phi + dphi, 16)
+    z_c   = sat_s(z + dz, 16)
+    t_c   = sat_s(t + dt, 13)
+
+The radius is not calibrated.
+
+4.3 Missing-slot fill
+---------------------
+
+The pre-estimate constants are those of six hits, so a missing slot k gets
+an azimuth and z from its two nearest valid slots a and b along the ideal
+radius, with the weight ``w_k`` of the region (section 5.2). The pair is
+(1, 2) for k = 0, (3, 4) for k = 5 and (k - 1, k + 1) otherwise.
+
+.. code-block:: text
+
+    phi_c[k] = sat_s(phi_c[a] + asr(w_k * (phi_c[b] - phi_c[a]), 13), 16)
+    z_c[k]   = sat_s(z_c[a]   + asr(w_k * (z_c[b]   - z_c[a]),   13), 16)
+    r[k]     = R'_k
+    t_c[k]   = 0
+
+``w_k`` is (R'_k - R'_a) / (R'_b - R'_a) with 13 fraction bits. The filled
+slot stays invalid for the residuals and the time fit.
+
+4.4 Pre-estimate
+----------------
+
+Four linear sums over the six slots give the pre-estimated parameters, with
+the coefficients and offsets of the region (section 5.2).
+
+.. code-block:: text
+
+    c_pre    = sat_s(asr(sum_j A_c[j]*phi_c[j]                + OFF_c, 12), 16)
+    phi0_pre = sat_s(asr(sum_j A_p[j]*phi_c[j]                + OFF_p, 12), 16)
+    cot_pre  = sat_s(asr(sum_j A_t[j]*z_c[j] + B_t[j]*r[j]    + OFF_t, 12), 16)
+    z0_pre   = sat_s(asr(sum_j A_z[j]*z_c[j] + B_z[j]*r[j]    + OFF_z, 12), 16)
+
+The units are those of the result fields qpt, phi0, cot and z0. The momentum
+bin is 1 when ``|c_pre|`` is at least the register ``PT_THRESH`` and 0
+otherwise (bin 1 holds the tracks of low momentum).
+
+4.5 Transform and residuals
+---------------------------
+
+Each slot j is moved onto its ideal radius R'_j with the polynomial of
+section 3 of the reference paper, using ``c = c_pre`` and ``cot = cot_pre``.
+Then its residual against the pre-estimated track is formed.
+
+.. code-block:: text
+
+    dR      = r[j] - R'_j
+    u       = sat_s(asr(r[j] * c, 9), 16)          R c in 2^-16 rad
+    sq      = asr(u * u, 16)
+    cube    = asr(sq * u, 16)
+    phi_t   = sat_s(phi_c[j] + asr(dR * c, 9) + k6(cube), 16)
+    v       = sat_s(asr(cot * r[j], 9), 16)          R cot in 1/16 mm
+    z_t     = sat_s(z_c[j] - asr(cot * dR, 9) - k6(asr(v * sq, 16)), 16)
+    res_phi = sat_s(phi_t - (phi0_pre - asr(R'_j * c, 9)), 16)
+    res_z   = sat_s(z_t   - (z0_pre + asr(cot * R'_j, 9)), 16)
+    s[j]    = r[j] + k6(asr(r[j] * sq, 16))          path base, 0.5 mm
+
+For an invalid slot both residuals are 0. ``s`` is R (1 + (R c)^2 / 6), the
+transverse arc length to the hit.
+
+4.6 Final fit
+-------------
+
+Column 0 (transverse) fits the six ``res_phi`` and column 1 (longitudinal)
+the six ``res_z``. Row r (0 to 5) of column c uses the word of fit macro
+(c, r) at address {region, bin, pattern} (section 5.3), with signed 10-bit
+coefficients ``C_j`` and an unsigned 4-bit exponent ``e``.
+
+.. code-block:: text
+
+    out[c][r] = asr(sum_j C_j * res[c][j], e)
+
+    qpt       = sat_s(c_pre    + out[0][0], 16)
+    phi0      = sat_s(phi0_pre + out[0][1], 16)
+    cot       = sat_s(cot_pre  + out[1][0], 16)
+    z0        = sat_s(z0_pre   + out[1][1], 16)
+    chi2_rphi = min_u(asr(sum_{r=2..5} sat_s(out[0][r], 10)^2, 6), 2047)
+    chi2_rz   = min_u(asr(sum_{r=2..5} sat_s(out[1][r], 10)^2, 6), 2047)
+
+The constant set of a missing-hit pattern gives the missing slot no weight,
+and its residual is 0 in any case.
+
+4.7 Time fit
+------------
+
+The path length of each valid hit uses the final ``cot`` through
+g = sqrt(1 + cot^2), taken from a 65-point table with linear interpolation.
+
+.. code-block:: text
+
+    G(i)  = isqrt(2^18 * (64 + i*i))           i = 0 to 64, floor square root
+    a     = min_u(|cot|, 32767)
+    g     = G(a >> 9) + asr((G((a >> 9) + 1) - G(a >> 9)) * (a & 511), 9)
+    L[j]  = asr(s[j] * g, 12)
+
+The velocity bin follows the inverse of the total momentum, which is
+|qpt| / g, with 1/g taken from the same table without interpolation.
+
+.. code-block:: text
+
+    H(i)  = floor(2^24 / G(i))                  i = 0 to 63
+    pinv  = asr(|qpt| * H(a >> 9), 12)
+    vbin  = min_u(pinv >> 9, 63)
+
+``V_h`` is the unsigned 16-bit entry of the velocity table for that bin and
+hypothesis h (0 pion, 1 kaon, 2 proton). It holds 1/(beta c) at the
+momentum of the bin, in units of 2^-16 time steps per path step.
+Each valid hit j gives a start-time sample per hypothesis.
+
+.. code-block:: text
+
+    x[h][j] = sat_s(t_c[j] - asr(L[j] * V_h, 16), 14)
+
+For each hypothesis, N is the number of valid hits (5 or 6), S1 the sum of
+the samples and S2 the sum of their squares. ``x_max`` and ``x_min`` are the
+largest and smallest samples, each at the lowest slot among equal values.
+Three variants are evaluated: all hits (N, S1, S2), without ``x_max``
+(N - 1, S1 - x_max, S2 - x_max^2) and without ``x_min`` likewise. For each
+variant:
+
+.. code-block:: text
+
+    RECIP(4) = 65536, RECIP(5) = 52429, RECIP(6) = 43691
+    t0_v     = asr(S1_v * RECIP(N_v), 18)
+    chi_v    = min_u(asr((N_v * S2_v - S1_v^2) * RECIP(N_v), 18), 65535)
+
+With ``dp = x_max - t0_all`` and ``dm = t0_all - x_min``, the refit is taken
+when the larger of the two exceeds the register ``CUT_TRES``. It drops the
+slot of ``x_max`` when ``dp >= dm`` and the slot of ``x_min`` otherwise. The
+hypothesis then has ``t0``, ``chi`` and ``dropped`` of the chosen variant,
+with ``dropped = 7`` when no refit is taken. Every valid hit carries a time,
+so a refit keeps at least four hits.
+
+4.8 Selection and cuts
+----------------------
+
+The hypothesis with the smallest ``chi`` is chosen, and the lightest wins
+equal values. Its ``t0`` (sign-extended), ``min_u(chi, 2047)`` as
+``chi2_t`` and its ``dropped`` go into the result word. The candidate passes
+when ``chi2_rphi <= CUT_RPHI``, ``chi2_rz <= CUT_RZ`` and
+``chi2_t <= CUT_T``. A passing candidate produces one result at the fixed
+latency. A failing candidate is counted and produces no result, so its
+output slot stays empty.
+
+5 Memories
+==========
+
+The 19 macros are the kit's own, each behind a wrapper (``tf_sram_256x32``,
+``tf_sram_256x64``, ``tf_sram_64x256``). They are read by the pipeline only
+while the fitter runs, and written or read over AHB only while it is stopped
+and drained. Read data is used or registered in the cycle after its read,
+because the macros drive unknown read data in any cycle without a read.
+The simulation models of the three macro types are the project's own
+(overwrite on write, unknown read data without a read), because the kit's
+models OR a write into the old word and ``fakeram7_64x256`` ships none.
+
+=========================== ================ ========================== ===== ============================
+Instances                   Macro            Address                    Word  Content
+=========================== ================ ========================== ===== ============================
+``u_cal[0..5]``             fakeram7_256x32  module                     32    calibration of one layer
+``u_pre``                   fakeram7_64x256  4 x region + word          256   pre-estimate constants
+``u_fit[0..1].u_row[0..5]`` fakeram_256x64   {region, bin, pattern}     64    one fit row
+=========================== ================ ========================== ===== ============================
+
+5.1 Calibration word
+--------------------
+
+================ ====== ======= ================
+Field            Bits   Type    Unit
+================ ====== ======= ================
+dphi             11:0   signed  2^-16 rad
+dz               23:12  signed  1/16 mm
+dt               31:24  signed  1/64 ns
+================ ====== ======= ================
+
+5.2 Pre-estimate words
+----------------------
+
+Region g uses words 4g to 4g + 3 of ``u_pre``. Words 0 to 2 hold the
+coefficients of two slots each, slot 2w + i at bit 96i of word w, as listed
+below. All coefficients are signed 16-bit values with 12 fraction bits in
+the units of section 4.4, and offsets are signed 32-bit values.
+
+======= ================== ==========================================
+Word    Bits               Content
+======= ================== ==========================================
+0 to 2  96i+15 : 96i       A_c of slot 2w + i, i = 0 or 1
+0 to 2  96i+31 : 96i+16    A_p of that slot
+0 to 2  96i+47 : 96i+32    A_t of that slot
+0 to 2  96i+63 : 96i+48    B_t of that slot
+0 to 2  96i+79 : 96i+64    A_z of that slot
+0 to 2  96i+95 : 96i+80    B_z of that slot
+0       223 : 192          OFF_c
+0       255 : 224          OFF_p
+1       223 : 192          OFF_t
+1       255 : 224          OFF_z
+2       255 : 192          reserved, stored and read back
+3       12j+11 : 12j       R'_j, unsigned, 0.5 mm, j = 0 to 5
+3       87+16j : 72+16j    w_j, signed, 13 fraction bits, j = 0 to 5
+3       255 : 168          reserved, stored and read back
+======= ================== ==========================================
+
+5.3 Fit words
+-------------
+
+Fit macro (c, r) holds row r of column c for every constant set. The
+address is region in bits 7 to 4, the momentum bin in bit 3 and the
+missing-hit pattern in bits 2 to 0, so 224 of the 256 words are used in
+each macro. Bits 10j+9 to 10j hold the signed coefficient ``C_j`` of slot j
+(j = 0 to 5) and bits 63 to 60 the exponent ``e``. Rows 0 and 1 are the
+parameter corrections (qpt and phi0 in column 0, cot and z0 in column 1),
+and rows 2 to 5 the chi-square components. The twelve macros serve any
+number of fit columns.
+
+6 Control port
+==============
+
+6.1 AHB-Lite slave
+------------------
+
+The slave runs on ``hclk`` and accepts 32-bit word accesses at a 16-bit byte
+address. Everything it reaches, apart from the fabric status register, lives
+in the main domain and is reached through one request and acknowledge
+bridge. IDLE and BUSY transfers get a zero-wait OKAY, and ``ahb_hreadyout``
+is high while idle and while ``hresetn`` is low. A NONSEQ or SEQ transfer is
+held in wait states until the main domain answers, and then completes with
+OKAY or with the two-cycle ERROR response. A transfer is taken when
+``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
+
+The slave answers ERROR without a bridge access when the size is not a word
+or the address is not word-aligned, and when the main domain is in reset or
+the MAIN_RESET flag is set (the fabric status register excepted). The main
+domain answers ERROR for an unmapped address, a write to a read-only
+register, any access to a memory, the velocity table or a configuration
+register unless the fitter is stopped and drained (checked when the request
+arrives in the main domain), and a wide-word last part without its other
+parts (section 6.3).
+
+6.2 Register map
+----------------
+
+The register map is listed below. Addresses are byte addresses, and every
+register is one 32-bit word. Unused bits read 0 and are ignored on write.
+
+============ ============= ====== ======= ====================================================
+Address      Name          Access Domain  Content
+============ ============= ====== ======= ====================================================
+0x0000       CTRL          RW     main    bit 0 RUN; bit 1 CLEAR, write 1 clears all counters, reads 0
+0x0004       STATUS        RO     main    bit 0 RUNNING, bit 1 DRAINED
+0x0008       FABRIC_STATUS RW     fabric  bit 0 MAIN_RESET, sticky, write 1 clears; bit 1 MAIN_IN_RESET, live
+0x0010       PT_THRESH     RW     main    bits 14:0, momentum-bin threshold on ``|c_pre|`` (config)
+0x0014       CUT_RPHI      RW     main    bits 10:0, cut on chi2_rphi (config)
+0x0018       CUT_RZ        RW     main    bits 10:0, cut on chi2_rz (config)
+0x001C       CUT_T         RW     main    bits 10:0, cut on chi2_t (config)
+0x0020       CUT_TRES      RW     main    bits 13:0, time-residual refit threshold (config)
+0x0040       CNT_ACCEPTED  RO     main    accepted candidates
+0x0044       CNT_STOPPED   RO     main    candidates dropped while stopped
+0x0048       CNT_INTERVAL  RO     main    candidates dropped for the interval
+0x004C       CNT_HITS      RO     main    candidates dropped for too few hits
+0x0050       CNT_CUT       RO     main    accepted candidates that failed a cut
+0x0054       CNT_RESULTS   RO     main    results sent
+0x1000       VEL           RW     main    0x1000 + 16 bin + 4 h, h = 0 to 2, bits 15:0 (table)
+0x2000       CAL           RW     main    0x2000 + 0x400 L + 4 a, L = 0 to 5 (memory)
+0x4000       PRE           RW     main    0x4000 + 32 w + 4 p, p = 0 to 7, part p holds word bits 32p+31:32p (memory)
+0x8000       FIT           RW     main    0x8000 + 0x800 m + 8 a + 4 p, m = 6c + r, p = 0 to 1 (memory)
+============ ============= ====== ======= ====================================================
+
+All other addresses, and h = 3 in the velocity table, are unmapped. The
+configuration registers, the velocity table and the memories are written
+and read only while the fitter is stopped and drained. Counters are 32 bits
+wide, count up and saturate at 2^32 - 1. A CLEAR in the same cycle as a
+counter event clears the counter, and that event is not counted.
+
+6.3 Wide words
+--------------
+
+Words of ``u_pre`` (8 parts) and of the fit macros (2 parts) are written
+through one staging register, which holds the parts, the target macro and
+word address, and one arrival flag per part. A write of a part other than
+the last stores it. A part for another macro or word address first clears
+all flags. A write of the last part (7 or 1) commits the whole word to its
+macro when every other part of the same word has arrived since the last
+commit, and clears the flags. Otherwise it answers ERROR, writes nothing
+and clears the flags. A read of any part reads the macro word and returns
+that part, and does not touch the staging register.
+
+6.4 Running and stopping
+------------------------
+
+Writing RUN = 1 starts admission, and RUN = 0 stops it. Candidates in
+flight finish and are counted. DRAINED is 1 when no accepted candidate is
+in flight.
+
+7 Resets
+========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer built from ``DFFASRHQNx1`` cells, which ``test_mode`` bypasses.
+Two ordinary flip-flops follow each synchronizer, and all synchronous resets
+of a domain are driven from the second. Assertion as well as release is
+then timed to every flip-flop, so a reset that falls during an SRAM write
+or a bridge request cannot reach some flip-flops of one transfer before the
+others. ASAP7 scan flip-flops have no reset pin, so every other flip-flop
+resets synchronously, or not at all where a valid token guards it.
+
+A reset of the main domain alone empties the pipeline, clears the counters,
+CTRL and the configuration registers, and stops the fitter. SRAM contents
+and the velocity table are kept. The slave sees the main reset through a
+flip-flop on ``hclk`` that ``rst_n`` clears asynchronously and whose D input
+is tied high, followed by a two-stage synchronizer, so any pulse on
+``rst_n`` is seen in the fabric domain. When the slave sees it, a transfer
+waiting on the bridge ends with ERROR, the request drops and the MAIN_RESET
+flag is set. After its own reset ends, the main side takes a new request
+only once it has seen the request low, so a request from before the reset
+never executes. The bridge's held read data has no reset.
+
+A reset of the fabric domain alone leaves fitting untouched. ``hresetn`` is
+released synchronously to ``hclk``, as AHB-Lite systems do. The slave's
+address-phase and response flip-flops are reset directly by ``hresetn``,
+so a transfer in the first cycle after the release is taken and held in
+wait states until the synchronized fabric reset has ended.
+
+8 Clocks, modes and scan
+========================
+
+``clk`` runs at 943 ps and ``hclk`` at 4.0 ns with no phase relation. In
+``shift`` mode both run at 10 ns with ``scan_en`` and ``test_mode`` high. In
+``func`` mode both are low. Clock gates are instances of ``tf_clock_gate``,
+a wrapper of ``ICGx1``, enabled by a stage's load condition, with the test
+enable driven by ``scan_en``.
+
+The crossings between the domains are the bridge's request and acknowledge
+(two-stage synchronizers), its address, data and read data (held stable and
+qualified by those), the main reset seen by the slave (section 7) and both
+resets.
+
+Flip-flops are swapped for ``SDFH`` scan flip-flops after floorplan and
+stitched by placement after global placement, in 16 chains in the main
+domain balanced to within 5% of each other and one chain in the fabric
+domain. No chain crosses a domain or ends on a synchronizer's first stage.
+
+9 Micro-architecture
+====================
+
+This section is written for the RTL and is completed at RTL freeze.
+
+9.1 Streams
+-----------
+
+Hits move through the pipeline one slot per cycle, so a candidate occupies
+six consecutive cycles of each stream and the interval follows. A stream
+carries ``valid`` (high in all six cycles), ``first`` (high in the first),
+``slot`` (0 to 5) and per-hit fields valid in the cycle of their slot.
+Candidate fields of a stream (its sideband) are held constant in all six
+cycles. Every shared resource (a multiplier lane, an SRAM, a table read) is
+used by one candidate within six consecutive cycles at a fixed offset from
+acceptance, so two candidates never meet on a resource at any spacing of
+six cycles or more. Each unit is a fixed-schedule pipeline driven by valid
+tokens, with no stalls.
+
+9.2 Units
+---------
+
+============== ============================================================== =========
+Module         Work                                                           Stream out
+============== ============================================================== =========
+tf_ingress     port flip-flops, admission, calibration reads, offsets,        A
+               missing-slot fill, ``u_pre`` reads, hit stream
+tf_preest      six multiply-accumulate lanes, pre-estimate, momentum bin,     B
+               hit delay line
+tf_transform   polynomial transform, residuals, path bases                    C
+tf_fit_array   two tf_fit_column, fit macro reads, parameters, chi-squares    fit result
+tf_time_fit    path lengths, three hypothesis lanes, variants, refit choice   time result
+tf_selector    best hypothesis, cuts, result word, output flip-flops          ports
+tf_ahb_slave   AHB-Lite slave, fabric status register                         bridge
+tf_bridge      request and acknowledge crossing                               regs
+tf_regs        registers, counters, velocity table, host access to macros
+============== ============================================================== =========
+
+The cycle offsets of each unit and the fixed latency are given in
+section 9.3 at RTL freeze.
+
+9.3 Schedule
+------------
+
+To be completed at RTL freeze.
