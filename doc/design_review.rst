@@ -52,8 +52,8 @@ that covers it. Bench runs are named as ``signoff`` names them
    * - R6
      - A main reset during a bridge transfer hangs the bus or replays the access after the reset
      - serious
-     - ERROR and a sticky flag, the request seen low before a new one, wide words committed only whole
-     - ``test=resets``
+     - ERROR and a sticky flag, the request seen low before a new one after a settling wait, wide words committed only whole
+     - ``test=resets``, ``test=reset_sweep``, ``test=fabric_reset``
    * - R7
      - AHB memory reads while running change a candidate's constants
      - serious
@@ -114,19 +114,19 @@ and each is fixed in the specification and the RTL.
      - A ``rst_n`` pulse of 1 ns is missed by the slave's synchronizer, so a waiting read hangs the bus until ``hresetn``
      - serious
      - ``rst_n`` clears an ``hclk`` flip-flop with D tied high ahead of the synchronizer
-     - ``test=resets``
+     - ``test=reset_sweep``
    * - S2
      - Reset assertion is untimed at synchronously reset flip-flops, so an SRAM address can clear before its write enable
      - serious
      - Two timed flip-flops after each reset synchronizer drive every synchronous reset
-     - ``test=resets``; timing of the reset flip-flops
+     - ``test=reset_sweep`` (whole or no write); timing of the reset flip-flops
    * - S3
      - The first AHB transfer after ``hresetn`` rises is acknowledged while the slave is still in reset, and lost
      - serious
      - Address-phase and response flip-flops reset directly by ``hresetn``; wait states until the reset has ended
-     - ``test=resets``
+     - ``test=fabric_reset``
    * - S4
      - Interleaved writes of two wide words commit a mixed word
      - serious
      - The staging register keeps the macro and word address, and a part for another word clears the arrival flags
-     - ``test=resets``
+     - ``test=reload``

@@ -123,7 +123,9 @@ reset ends                                      and MAIN_IN_RESET is 0, transfer
 released synchronously to ``hclk``, as in any AHB-Lite system, and
 ``rst_n`` may be released at any time. After ``rst_n`` rises, the main
 domain leaves reset within five cycles of ``clk``, and MAIN_IN_RESET in
-FABRIC_STATUS falls within four cycles of ``hclk`` after that. Any low pulse
+FABRIC_STATUS falls within four cycles of ``hclk`` after that. The bridge
+takes requests again 32 cycles of ``clk`` after the main domain has left
+reset. Any low pulse
 on ``rst_n``, however short, sets MAIN_RESET. After ``hresetn`` rises, the
 slave takes a transfer in the first cycle and answers it once its own reset
 has ended, within six cycles of ``hclk``.

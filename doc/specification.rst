@@ -252,7 +252,7 @@ g = sqrt(1 + cot^2), taken from a 65-point table with linear interpolation.
     L[j]  = asr(s[j] * g, 12)
 
 The velocity bin follows the inverse of the total momentum, which is
-|qpt| / g, with 1/g taken from the same table without interpolation.
+``|qpt| / g``, with 1/g taken from the same table without interpolation.
 
 .. code-block:: text
 
@@ -468,9 +468,12 @@ flip-flop on ``hclk`` that ``rst_n`` clears asynchronously and whose D input
 is tied high, followed by a two-stage synchronizer, so any pulse on
 ``rst_n`` is seen in the fabric domain. When the slave sees it, a transfer
 waiting on the bridge ends with ERROR, the request drops and the MAIN_RESET
-flag is set. After its own reset ends, the main side takes a new request
-only once it has seen the request low, so a request from before the reset
-never executes. The bridge's held read data has no reset.
+flag is set. After its own reset ends, the main side waits 32 cycles and
+then takes a new request only once it has seen the request low, so a
+request from before the reset never executes. The wait covers a reset so
+short that it ends before the slave has seen it: the slave may still raise
+a request for a transfer taken before the reset, and drops it within three
+``hclk`` cycles of the reset. The bridge's held read data has no reset.
 
 A reset of the fabric domain alone leaves fitting untouched. ``hresetn`` is
 released synchronously to ``hclk``, as AHB-Lite systems do. The slave's
@@ -542,3 +545,105 @@ section 9.3 at RTL freeze.
 ------------
 
 To be completed at RTL freeze.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is derived from the synthesized netlist. The standard-cell area
+of the scan netlist and the macro area together, at 50% starting
+utilization, give the core area, and the core is 2.5 times as wide as it is
+tall, so its height is sqrt(area / 2.5). The floorplan script computes both,
+snaps the height to whole rows (grown by rows until the top macros' pins
+fall on M4 tracks) and the width to the site grid. The figures of each run
+are in the run records, and the outline is fixed at RTL freeze.
+
+10.2 Macros
+-----------
+
+Data flows from left to right along the width. A macro-free strip 15 um wide
+at the left edge holds the input flip-flops and admission logic. The
+calibration macros follow, three along the top edge and three along the
+bottom, then the pre-estimate macro on the bottom edge. The transverse fit
+column's six macros line the top edge and the longitudinal column's six the
+bottom edge below them, centred on the width, with the fit array and the
+transform between the two rows. The right part holds no macros and carries
+the time-fit engine, the selector, the control logic and the output
+flip-flops.
+
+Every macro stands flush with its long core edge. Its pins all lie on its
+left edge on M4, so macros stand in mirrored pairs whose pins face one
+shared channel of 10 um (14 um beside the pre-estimate macro), and the backs
+of neighbouring pairs abut. A top macro stands above its bottom partner with
+its pins on the same side. The orientations are R0 and MY on the top edge
+and MX and R180 on the bottom edge. Each channel carries a soft placement
+blockage, which keeps global placement out and leaves room for the hold
+buffers of the macro inputs. The macro extents are derived from the LEF
+sizes by the floorplan script.
+
+10.3 Pins
+---------
+
+The ``hit_`` pins spread over the whole left edge on M4 and M6, and the
+``res_`` pins over the right edge on M4 and M6. ``clk`` enters on the bottom
+edge at the channel mouth nearest the middle of the width, so that the tree
+reaches both ends in a balanced way. The other bottom-edge pins sit in the
+macro-free stretch at the bottom right, where the control logic is placed.
+
+11 Power grid
+=============
+
+The standard-cell rails are M1 and M2 followpins. M5 straps run vertically
+and reach the macros' M4 supply bars, M6 straps run horizontally, and M7
+straps run vertically over the whole height, macros included. The supplies
+enter at the M7 strap ends on the top and bottom edges, and those ends are
+the feed points for static IR analysis.
+
+The static drop limit is 3% of the supply on each rail (21 mV at the
+typical corner of 0.7 V), with the macros at 2.0, 1.2 and 3.0 mW. The drop is
+shared out as 2.4% for the vertical path (M7 with M5 in parallel) and 0.6%
+for M6, the vias and the rails. The load is not even: the fit macros sit
+next to the feeds and the fit array and transform at mid-height, the point
+farthest from both. The M7 pitch therefore follows the load map: a strap
+pair every 2.56 um over the fit section (about 21% of the M7 tracks for
+each rail) and every 5.12 um elsewhere (about 11%). M6 stays light, a pair
+every 10.8 um, because the hit data runs along it for the full width. The
+grid's share of the M6 and M7 tracks is reported in every run record.
+
+12 Timing budget
+================
+
+12.1 Ports
+----------
+
+The input delay of 380 ps and the output delay of 425 ps count from the
+mean clock arrival at the port registers. After 28 ps of setup
+uncertainty, an input path has 535 ps for the pin-to-flip-flop wire and
+buffer, and an output path 490 ps for the clock-to-output time, the wire to
+the pin and the 5% derate on the clock insertion delay. The tree therefore
+targets an insertion delay of at most 300 ps at the slow corner, and the
+registers on port paths must receive the clock within 30 ps of the mean
+arrival, so the tree is balanced across the full width. AHB and scan ports
+have 1.8 ns each way on their 4.0 ns and 10 ns clocks.
+
+12.2 Stages
+-----------
+
+A stage holds at most about 800 ps of logic at the slow corner after
+uncertainty and derate. A 16 x 16 multiplier takes two stages, which
+``tf_mul`` splits at the half of its second operand. An SRAM read takes
+218 ps in the kit's typical-only view, 240 ps with its 10% derate, and its
+data passes at most one adder or one multiplexer before its flip-flop. SRAM
+inputs need 50 ps of hold at every corner. LVT is the main flavour, and
+SLVT is limited to 35% of the cells.
+
+12.3 Crossings
+--------------
+
+The bridge's request and acknowledge cross through two-stage synchronizers,
+and its address, write data and read data are held stable while the
+handshake that qualifies them is in flight. Each crossing path is bounded
+to one main clock period with the clock latency left out, and has no hold
+check, because the qualifying synchronizer absorbs any skew.

@@ -33,6 +33,8 @@ module tf_bridge (
     logic [31:0] held_wdata;
     logic        acknowledge_seen;
     logic        request_seen;
+    logic [5:0]  settle_count;
+    logic        settled;
     logic        armed;
     logic        in_service;
     logic        acknowledge;
@@ -86,21 +88,30 @@ module tf_bridge (
     );
 
     // A request still high from before the main reset is never taken,
-    // because the side arms only after it has seen the request low.
-    assign take = request_seen & armed & ~acknowledge & ~in_service;
+    // because the side arms only after it has seen the request low. A short
+    // reset can end before the slave has seen it, and the slave may still
+    // raise a request for a transfer it took before the reset. The slave sees
+    // any reset within three hclk cycles and then drops that request, so the
+    // side waits 32 cycles after its reset before it looks for the low.
+    assign settled = settle_count[5];
+    assign take    = request_seen & armed & ~acknowledge & ~in_service;
 
     // handshake
     always_ff @(posedge clk) begin
         if (rst) begin
-            armed       <= 1'b0;
-            in_service  <= 1'b0;
-            acknowledge <= 1'b0;
-            request     <= 1'b0;
+            settle_count <= '0;
+            armed        <= 1'b0;
+            in_service   <= 1'b0;
+            acknowledge  <= 1'b0;
+            request      <= 1'b0;
         end
         else begin
             request <= take;
 
-            if (~request_seen)
+            if (~settled)
+                settle_count <= settle_count + 6'd1;
+
+            if (settled & ~request_seen)
                 armed <= 1'b1;
 
             if (take)

@@ -104,6 +104,7 @@ module tf_regs (
     logic [11:0] fit_select;
 
     // counters
+    logic                 busy_held;
     logic [31:0]          counter [COUNTERS];
     logic [COUNTERS-1:0]  events;
     logic                 counter_clear;
@@ -162,7 +163,17 @@ module tf_regs (
 
     assign memory_hit    = cal_hit | pre_hit | fit_hit;
     assign protected_hit = register_config | table_hit | memory_hit;
-    assign stopped       = ~run & ~busy;
+    // The pipeline's busy flag is registered once before it gates anything,
+    // so DRAINED lags the last token by one cycle. Run is already low by then,
+    // so no candidate can be admitted in that cycle.
+    always_ff @(posedge clk) begin
+        if (rst)
+            busy_held <= 1'b0;
+        else
+            busy_held <= busy;
+    end
+
+    assign stopped       = ~run & ~busy_held;
 
     // registers
     always_comb begin
@@ -176,7 +187,7 @@ module tf_regs (
             end
             STATUS_WORD: begin
                 register_readonly = 1'b1;
-                register_rdata    = {30'd0, ~busy, run};
+                register_rdata    = {30'd0, ~busy_held, run};
             end
             PT_THRESH_WORD: begin
                 register_config = 1'b1;
