@@ -20,80 +20,53 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 
 FLOW_SDC = $(FLOW_ROOT)/constraints/func.sdc
 
-.PHONY: platform synth scan-swap floorplan place ci-place check-floorplan grid-share
-
-# ==============================================================================
-# Reduced-stack platform
-# ==============================================================================
-
-# The copy keeps the kit's file times, so the rewritten technology LEF stands
-# for the whole platform
-platform: $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
-
-$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef: $(FLOW_ROOT)/platform/make_platform.py
-	python3 $< $(FLOW_HOME)/platforms/asap7 $(FLOW_PLATFORM)
+.PHONY: stamps-check platform synth scan-swap floorplan place ci-place check-floorplan grid-share
 
 # ==============================================================================
 # Stages
 # ==============================================================================
 
-# A stage result older than one of the hooks that ORFS does not track is removed,
-# so that make rebuilds from that stage.
-define drop_if_stale
-	@for input in $(2); do \
-	  if [ -e $(FLOW_RESULTS)/$(1) ] && [ $$input -nt $(FLOW_RESULTS)/$(1) ]; then \
-	    echo "flow: $$input changed, rebuilding $(1)"; rm -f $(FLOW_RESULTS)/$(1); \
-	  fi; \
-	done
-endef
+# ORFS judges stages by file dates, which a new checkout resets. The stamp
+# script keeps each stage whose inputs kept their content, and removes the
+# first changed stage and everything after it.
+STAMPS = python3 $(FLOW_ROOT)/flow/stage_stamps.py
 
-# An edited SDC reaches synthesis only through the clock period, which
-# config.mk fixes. While the RTL is unchanged, the new SDC replaces the
-# synthesis copies in place and the flow restarts at the floorplan.
-RTL_FILE_LIST ?= $(FLOW_ROOT)/rtl/files.f
+stamps-check:
+	$(STAMPS) check $(FLOW_RESULTS) $(FLOW_PLATFORM)
 
-define refresh_sdc
-	@results=$(FLOW_RESULTS); \
-	if [ -e $$results/1_synth.sdc ] && [ $(FLOW_SDC) -nt $$results/1_synth.sdc ] && \
-	   [ -z "$$(cd $(FLOW_ROOT) && find $$(sed -e 's@//.*@@' -e 's@#.*@@' $(RTL_FILE_LIST)) \
-	            -newer $$results/1_1_yosys_canonicalize.rtlil 2>/dev/null)" ]; then \
-	  echo "flow: $(FLOW_SDC) changed, restarting at the floorplan"; \
-	  cp $(FLOW_SDC) $$results/1_2_yosys.sdc; cp $(FLOW_SDC) $$results/1_synth.sdc; \
-	  touch $$results/clock_period.txt $$results/1_1_yosys_canonicalize.rtlil \
-	        $$results/1_2_yosys.v $$results/1_2_yosys.sdc $$results/1_synth.odb $$results/1_synth.sdc; \
-	fi
-endef
+platform: stamps-check
+	@[ -e $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef ] || \
+	  python3 $(FLOW_ROOT)/platform/make_platform.py $(FLOW_HOME)/platforms/asap7 $(FLOW_PLATFORM)
+	$(STAMPS) record $(FLOW_RESULTS) $(FLOW_PLATFORM)
 
 synth: platform
-	$(refresh_sdc)
 	$(ORFS) synth
+	$(STAMPS) record $(FLOW_RESULTS) $(FLOW_PLATFORM)
 
 # The scan swap edits the synthesized database in place, before any stage has
-# read the constraints. A changed swap script rebuilds that database first.
+# read the constraints.
 scan-swap: synth
-	$(call drop_if_stale,1_synth.odb,$(FLOW_ROOT)/flow/scan_swap.tcl)
-	$(ORFS) synth
-	@if [ ! -e $(FLOW_RESULTS)/1_synth.scan ] || [ $(FLOW_RESULTS)/1_synth.odb -nt $(FLOW_RESULTS)/1_synth.scan ]; then \
+	@if [ ! -e $(FLOW_RESULTS)/1_synth.scan ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap && \
 	  touch $(FLOW_RESULTS)/1_synth.scan; \
 	fi
+	$(STAMPS) record $(FLOW_RESULTS) $(FLOW_PLATFORM)
 
 floorplan: scan-swap
-	$(call drop_if_stale,2_1_floorplan.odb,$(FLOW_CONFIG))
-	$(call drop_if_stale,2_4_floorplan_pdn.odb,$(FLOW_ROOT)/flow/supply_pins.tcl)
 	$(ORFS) floorplan
+	$(STAMPS) record $(FLOW_RESULTS) $(FLOW_PLATFORM)
 
 place: floorplan
-	$(call drop_if_stale,3_3_place_gp.odb,$(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/global_place_post.tcl)
 	$(ORFS) place
+	$(STAMPS) record $(FLOW_RESULTS) $(FLOW_PLATFORM)
 
 # ==============================================================================
 # CI: through global placement, then the placement checks
 # ==============================================================================
 
 ci-place: floorplan
-	$(call drop_if_stale,3_3_place_gp.odb,$(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/global_place_post.tcl)
 	$(ORFS) 3_3_place_gp
+	$(STAMPS) record $(FLOW_RESULTS) $(FLOW_PLATFORM)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 

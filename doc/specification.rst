@@ -544,7 +544,29 @@ section 9.3 at RTL freeze.
 9.3 Schedule
 ------------
 
-To be completed at RTL freeze.
+The schedule of one candidate is listed in the table below. Cycle n is the
+clock period that follows the n-th rising edge after the edge at which the
+port flip-flops capture the candidate. Every candidate follows the same
+schedule, so the latency is fixed.
+
+=============================================== ==============
+Event                                           Cycle
+=============================================== ==============
+admission, calibration macro reads              0
+counter event of the candidate                  1
+``u_pre`` reads of words 3, 0, 1 and 2          1, 3, 4, 6
+stream A (hits into the pre-estimate)           6 to 11
+stream B (hits into the transform)              15 to 20
+stream C (residuals and path bases)             26 to 31
+fit macro reads, row r of both columns          30 + r
+fitted q/pT and cot(theta) (``p_valid``)        37
+fitted phi0, z0 and chi-squares (``f_valid``)   45
+result on ``res_valid`` and ``res_data``        61
+=============================================== ==============
+
+The result flip-flops are loaded at the 61st edge after the input
+flip-flops, so the latency from input flip-flop to output flip-flop is 61
+cycles, under the bound of 64. The bench measures it on every result.
 
 10 Floorplan
 ============
@@ -647,3 +669,36 @@ and its address, write data and read data are held stable while the
 handshake that qualifies them is in flight. Each crossing path is bounded
 to one main clock period with the clock latency left out, and has no hold
 check, because the qualifying synchronizer absorbs any skew.
+
+13 Size
+=======
+
+The first synthesis at full size replaces the plan's estimate of 52,500
+cells. The count of each unit is listed below, from a synthesis of each
+unit alone onto the LVT cells at the slow corner, before scan, buffering
+and repair (unit-count run of the run table). The whole block synthesizes
+to 110,077 cells with 14,139 um2 of standard cells, and 119,477 cells after
+scan and placement (first placement run).
+
+=================== ================= =========================================================
+Unit                Cells             Main content
+=================== ================= =========================================================
+tf_ingress          8,686             port flip-flops, 2 fill multipliers, offset adds
+tf_preest           10,130            6 multiply-accumulate lanes, hit delay line
+tf_transform        14,778            13 multipliers, hit delay line
+tf_fit_array        17,770            12 coefficient multipliers, 2 squarers, adder trees
+tf_time_fit         26,102            3 hypothesis lanes, path lengths, tables
+tf_selector         961               best hypothesis, cuts, result word
+tf_regs             11,593            velocity table (3,072 flip-flops), counters, staging
+tf_ahb_slave        247               AHB-Lite slave
+tf_bridge           511               request and acknowledge crossing
+=================== ================= =========================================================
+
+The count is about twice the plan's estimate. The plan counted about
+1,000 cells for each multiplier lane, and the block has 46 multipliers of
+10 to 17 bits, most of them at 16 x 16 bits, each split over two stages
+with its partial products held in flip-flops. The planned size is
+corrected rather than the function cut. ``FIT_COLUMNS`` stays at 2: one
+column would halve the fit array's multipliers but gives one candidate
+every twelve cycles, half the required throughput, and three columns would
+add a column and a second hit lane to every streaming unit.

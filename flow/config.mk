@@ -65,7 +65,10 @@ export DONT_USE_CELLS
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export ABC_AREA               = 0
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
+
+# Booth multipliers: the default array multiplier left each tf_mul stage
+# about 120 ps over the period before any wire
+export SYNTH_ARGS             = -noabc -booth
 
 # ==============================================================================
 # Floorplan

@@ -144,6 +144,9 @@ module tf_regs (
     logic [31:0]  pre_word;
     logic [31:0]  fit_word;
     logic [31:0]  macro_word;
+    logic         response_next;
+    logic         error_next;
+    logic [31:0]  rdata_next;
 
     // ========================================================================
     // Address decode
@@ -460,10 +463,26 @@ module tf_regs (
     // Response
     // ========================================================================
 
-    // Register and table accesses answer in the request cycle, macro reads
-    // three cycles later.
-    assign response       = (request & ~memory_read) | read_done;
-    assign response_error = request & (denied | (wide_last_write & ~stage_complete));
-    assign response_rdata = read_done ? macro_word : (table_hit ? {16'd0, table_word} : register_rdata);
+    // Register and table accesses answer one cycle after the request, macro
+    // reads four cycles after it. The answer is registered, which keeps the
+    // register and table read multiplexers off the bridge's capture path.
+    assign response_next = (request & ~memory_read) | read_done;
+    assign error_next    = request & (denied | (wide_last_write & ~stage_complete));
+    assign rdata_next    = read_done ? macro_word : (table_hit ? {16'd0, table_word} : register_rdata);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            response       <= 1'b0;
+            response_error <= 1'b0;
+        end
+        else begin
+            response       <= response_next;
+            response_error <= error_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        response_rdata <= rdata_next;
+    end
 
 endmodule

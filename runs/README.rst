@@ -1,0 +1,54 @@
+.. ==========================================================================
+.. README.rst : run table of the Pasubio-TF block
+.. ==========================================================================
+
+==========
+Run table
+==========
+
+Each run that decided something is listed below, in order, with a record
+of its own. Slacks are at the slow corner with the clock ideal, 28 ps of
+setup uncertainty and 5% derates, from the flow's placement parasitics
+estimate. Hold is at the fast corner. Overflow and DRC count only exist
+from global routing on, and no run has reached it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 14 12 12 10 10 10 14
+
+   * - Run
+     - What changed
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+   * - R01
+     - first synthesis at full size
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,726
+   * - R02
+     - first placement, array multipliers
+     - detailed placement
+     - -310.6
+     - -70.0
+     - not read
+     - n/a
+     - n/a
+     - not read
+   * - R03
+     - DRAINED registered, velocity table gated
+     - detailed placement
+     - -168.2
+     - -33.5
+     - -6.4
+     - n/a
+     - n/a
+     - 17,740 (GP)
