@@ -38,7 +38,9 @@ foreach macro {fakeram7_256x32 fakeram7_64x256 fakeram_256x64} {
 # PASUBIO_FLOW and leaves both test pins free instead, so that repair buffers
 # the scan enable net and fixes hold on the shift paths.
 if {![info exists ::env(PASUBIO_FLOW)]} {
+    # scan flip-flops take their functional input
     set_case_analysis 0 [get_ports scan_en]
+    # reset synchronizers in use, clock gates follow their enables
     set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -84,15 +86,20 @@ set_output_delay {*}$fabric_edge -min 0    $ahb_outputs
 # Resets
 # ==============================================================================
 
-set_input_delay {*}$main_edge   0 [get_ports rst_n]
-set_input_delay {*}$fabric_edge 0 [get_ports hresetn]
+set_input_delay {*}$main_edge 0 [get_ports rst_n]
 
-# Both resets are asynchronous and reach only the synchronizer flops in this
-# mode. Each is bounded to one period of its own clock from the pin, with the
-# tree left out, and has no hold check because the synchronizer absorbs it.
-set_max_delay 943  -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 4000 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# rst_n is asserted and released at any time and reaches only the reset
+# synchronizer and the flag flop of the fabric domain. It is bounded to one
+# main period from the pin, with the tree left out.
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+# no removal check on rst_n, the synchronizers absorb its release
+set_false_path -hold -from [get_ports rst_n]
+
+# hresetn is released synchronously to hclk, as in any AHB-Lite system, so
+# its release is timed like an AHB input at the slave's directly reset
+# address-phase and response flip-flops and at its synchronizer.
+set_input_delay {*}$fabric_edge -max 1800 [get_ports hresetn]
+set_input_delay {*}$fabric_edge -min 0    [get_ports hresetn]
 
 # ==============================================================================
 # Test pins in the flow
@@ -105,7 +112,9 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # enable net before placement, so that the floorplan repair works on the logic.
 if {[info exists ::env(PASUBIO_FLOW)]} {
     set_input_delay {*}$main_edge 0 [get_ports {scan_en test_mode}]
+    # test pins bounded to three shift periods while the flow leaves them free
     set_max_delay 30000 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+    # no hold check on the test pins, held around every change
     set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
@@ -128,8 +137,10 @@ set_input_delay  {*}$fabric_edge 1800 $fabric_scan_in
 set_output_delay {*}$main_edge   1800 $main_scan_out
 set_output_delay {*}$fabric_edge 1800 $fabric_scan_out
 
-# Scan data ports carry no function while scan_en is low; shift.sdc times them
+# Scan data ports carry no function while scan_en is low, and shift.sdc
+# times them.
 set_false_path -from [get_ports scan_in*]
+# scan outputs, timed in shift mode only
 set_false_path -to   [get_ports scan_out*]
 
 # ==============================================================================
@@ -151,9 +162,15 @@ set to_main [get_cells {
 set to_fabric_sync [get_cells u_bridge.u_acknowledge_sync.stage_1*]
 set from_main_data [get_cells {u_bridge.fabric_rdata* u_bridge.fabric_error*}]
 
+# request address, data and synchronizer: held while the request is high
 set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to $to_main
+# acknowledge synchronizer: a level that the fabric side samples twice
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk]  -to $to_fabric_sync
+# held read data: stable while the acknowledge is high
 set_max_delay 943 -ignore_clock_latency -from $from_main_data   -to [get_clocks hclk]
+# no hold check into the request side, its synchronizer absorbs any skew
 set_false_path -hold -from [get_clocks hclk] -to $to_main
+# no hold check into the acknowledge synchronizer, for the same reason
 set_false_path -hold -from [get_clocks clk]  -to $to_fabric_sync
+# no hold check on held read data, sampled only after the acknowledge
 set_false_path -hold -from $from_main_data   -to [get_clocks hclk]

@@ -34,8 +34,9 @@ foreach macro {fakeram7_256x32 fakeram7_64x256 fakeram_256x64} {
 # Mode
 # ==============================================================================
 
-# Shift mode: scan muxes select SI, clock gates open, reset synchronizers bypassed
+# Shift mode: scan muxes select SI and clock gates open
 set_case_analysis 1 [get_ports scan_en]
+# reset synchronizers bypassed, both resets straight from their pins
 set_case_analysis 1 [get_ports test_mode]
 
 # ==============================================================================
@@ -104,7 +105,9 @@ set_input_delay {*}$fabric_edge 0 [get_ports hresetn]
 # shift bursts. Both stay asynchronous, bounded to one shift period from the
 # pin with the tree left out, and without a hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+# hresetn alike, bounded to one shift period from the pin
 set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn]
+# no removal check on either reset, held between shift bursts
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # ==============================================================================
@@ -124,9 +127,15 @@ set to_main [get_cells {
 set to_fabric_sync [get_cells u_bridge.u_acknowledge_sync.stage_1*]
 set from_main_data [get_cells {u_bridge.fabric_rdata* u_bridge.fabric_error*}]
 
+# request address, data and synchronizer: held while the request is high
 set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to $to_main
+# acknowledge synchronizer: a level that the fabric side samples twice
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk]  -to $to_fabric_sync
+# held read data: stable while the acknowledge is high
 set_max_delay 943 -ignore_clock_latency -from $from_main_data   -to [get_clocks hclk]
+# no hold check into the request side, its synchronizer absorbs any skew
 set_false_path -hold -from [get_clocks hclk] -to $to_main
+# no hold check into the acknowledge synchronizer, for the same reason
 set_false_path -hold -from [get_clocks clk]  -to $to_fabric_sync
+# no hold check on held read data, sampled only after the acknowledge
 set_false_path -hold -from $from_main_data   -to [get_clocks hclk]

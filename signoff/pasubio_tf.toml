@@ -49,3 +49,107 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped after floorplan and stitched after global placement"
+
+# ==============================================================================
+# Ports that the specification's port limits leave out
+# ==============================================================================
+
+# clocks, resets and test pins come from the chip's drivers on the bottom edge
+[[timing.port]]
+name   = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "hclk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+# released synchronously to hclk, with the AHB budget
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func"]
+input_ns = [0.0, 1.8]
+driver   = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "hresetn"
+modes  = ["shift"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "scan_en"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "test_mode"
+driver = "BUFx4_ASAP7_75t_L"
+
+# scan data in functional mode: false paths, with the shift budgets
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 1.8]
+driver   = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 1.8]
+load_ff   = 10
+
+# functional ports in shift mode keep their functional budgets
+[[timing.port]]
+name     = "hit_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.380]
+driver   = "BUFx4_ASAP7_75t_L"
+load_ff  = 4
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.425]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+# ==============================================================================
+# Crossings
+# ==============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.request_level", "u_bridge.acknowledge"]
+reason = "bridge request and acknowledge levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.held_address", "u_bridge.held_write", "u_bridge.held_wdata"]
+reason = "request address and data, held while the request is high and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.fabric_rdata", "u_bridge.fabric_error"]
+reason = "read data and error, held while the acknowledge is high and used on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+reason = "main reset, asserted at any time, released through its synchronizer and seen by the slave through a flag flop and a synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "hresetn"]
+reason = "test_mode bypasses the reset synchronizers, and both resets are held between shift bursts"
