@@ -52,3 +52,12 @@ from global routing on, and no run has reached it yet.
      - n/a
      - n/a
      - 17,740 (GP)
+   * - R04
+     - Booth multipliers
+     - detailed placement
+     - -209.9
+     - -21.9
+     - not read
+     - n/a
+     - n/a
+     - not read
