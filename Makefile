@@ -9,7 +9,7 @@ CONFIG   = signoff/pasubio_tf.toml
 
 include flow.mk
 
-.PHONY: all cases cases-check model-test lint bench early signoff clean
+.PHONY: all cases cases-check model-test lint bench early vt-share layout-image signoff clean
 
 all: place
 
@@ -44,14 +44,25 @@ lint: build/sim/asap7_seq_L.v
 	    --top-module pasubio_tf -f rtl/files.f tb/models/*.v build/sim/asap7_seq_L.v rtl/lint.vlt
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 3 --out build/signoff/bench
 
 # ==============================================================================
 # Sign-off
 # ==============================================================================
 
-early: place
+early:
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# SLVT share of the standard cells, against the specification's 35%
+VT_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+vt-share:
+	VT_DB=$(VT_DB) openroad -exit -no_splash scripts/vt_share.tcl
+
+# layout picture of the placed block for the README
+LAYOUT_DB ?= $(FLOW_RESULTS)/3_place.odb
+layout-image:
+	LAYOUT_DB=$(LAYOUT_DB) LAYOUT_BOXES=build/layout_boxes.txt openroad -exit -no_splash scripts/layout_image.tcl
+	$(PYTHON) scripts/layout_image.py build/layout_boxes.txt runs/layout.png
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full

@@ -6,28 +6,52 @@ matcher on its left edge every six cycles of a 1.06 GHz clock, pre-estimates
 the track, moves each hit onto an ideal cylinder, fits the track parameters
 and chi-square components with constants selected by region, momentum bin
 and missing-hit pattern, fits the start time under pion, kaon and proton
-hypotheses with one refit, and sends a 128-bit result to the right edge at a
-fixed latency. It is one flat block on ASAP7 with the metal stack cut to M1
-to M7, with 19 SRAM macros and a 32-bit AHB-Lite control port.
+hypotheses with one refit, and sends a 128-bit result to its right edge at a
+fixed latency of 61 cycles. It is one flat block on ASAP7 with the metal
+stack cut to M1 to M7, with 19 SRAM macros and a 32-bit AHB-Lite control
+port.
 
-![placed block](runs/layout.png)
+![placed block, cells coloured by unit, macros dark grey, channel blockages pink](runs/layout.png)
 
-The block is **not signed off**. The design is at its first placement, and
-routing, the clock tree and sign-off are still to come.
+The picture shows run R04 after detailed placement: input stage (orange)
+on the left, pre-estimate (light blue), transform (green) and fit array
+(yellow) between the macro rows, time fit (dark blue) and control (pink)
+on the right. Cells whose names carry no unit are grey.
+
+**The block is not signed off.** It has been placed, but not yet clock-tree
+synthesized, routed or run through the whole sign-off, and setup at
+placement still misses in the time-fit engine.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Main clock | 943 ps at SS, 0.63 V, 100 C | see runs/ | |
-| Throughput | 176.7 million candidates per second | | bench `test=workload` |
-| Latency, input to output flip-flop | at most 64 cycles, fixed | | bench `test=workload` |
-| Standard cells | about 50,000 (estimate) | | synthesis |
-| Utilization at start | 50% | | floorplan |
-| Outline | width 2.5 times the height | | floorplan |
-| Layers | M1 to M7 | | |
-| SLVT share | at most 35% of cells | | |
-| Static IR drop | at most 3% per rail | not run yet | |
+| Main clock | 943 ps at SS, 0.63 V, 100 C, setup uncertainty 28 ps | -209.9 ps worst slack after placement (time fit); every other unit within 36 ps | R04 |
+| Hold | at SS and FF, 8 ps uncertainty | -6.4 ps at FF after placement, before repair | R03 |
+| Throughput | 176.7 million candidates per second | 176.74 per microsecond | bench `test=workload` |
+| Latency, input to output flip-flop | at most 64 cycles, fixed | 61 cycles, the same for every result | bench `test=workload` |
+| Standard cells | about 50,000 (estimate) | 114,152 after synthesis | R04 |
+| Utilization at start | 50% | 50.4% | R03 floorplan check |
+| Outline | width 2.5 times the height | core 375.30 x 150.12 um | R03, R04 |
+| Layers | M1 to M7 | platform without M8 and M9; routing not run | |
+| SLVT share | at most 35% of cells | 5.1% after placement | R04 |
+| M7 share of the grid | reported | 22.1% per rail over the fit section, 10.8% elsewhere | R03 |
+| Static IR drop | at most 3% per rail | not run | |
+| Scan | 16 balanced main chains and one fabric chain | 901 to 902 flip-flops in each main chain, 104 in the fabric chain | R03 |
+
+Bench figures come from `signoff run signoff/pasubio_tf.toml --only
+lock,design,bench`. The run table and records are in `runs/`.
+
+## Open items
+
+- Setup at placement: the time-fit engine misses by about 210 ps from
+  logic depth (runs/r04_booth_placement.rst).
+- Clock tree, routing, GDS, IR drop, DRC, LVS and the whole sign-off have
+  not been run.
+- The cell count is about twice the plan's estimate (specification,
+  section 13).
+- Two drawn mutants survive, each unobservable at the ports (29 of 30 and
+  19 of 20 caught).
 
 ## Layout of the repository
 
@@ -36,11 +60,11 @@ routing, the clock tree and sign-off are still to come.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/files.f` lists them |
 | `tb/` | self-checking top-level testbench and the project's SRAM models |
 | `model/` | bit-exact reference model, constant training and case writer |
-| `tests/cases/` | test cases written by the model |
+| `tests/cases/` | test cases written by the model, and bad inputs of the project's checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `platform/` | script that writes the M1-to-M7 platform at build time |
 | `flow/` | OpenROAD-flow-scripts settings and the project's Tcl hooks |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
@@ -55,11 +79,16 @@ the project's sign-off, and OpenROAD, OpenROAD-flow-scripts, Yosys with
 
 | Command | What it does |
 |---|---|
-| `signoff run signoff/pasubio_tf.toml --only lock,design,bench` | the test command: the bench on the RTL (`make bench`) |
+| `signoff run signoff/pasubio_tf.toml --only lock,design,bench,mutants` | the test command (`make bench`) |
 | `make model-test` | physics checks of the reference model |
 | `make cases` | rewrites `tests/cases/` from the model |
 | `make lint` | Verilator lint of the RTL |
-| `make place` | synthesis, floorplan, power grid, scan swap and placement |
+| `make place` | synthesis, scan swap, floorplan, power grid and placement |
 | `make ci-place` | the flow through global placement with its checks |
-| `make early` | `signoff run --early` on the placed database |
+| `make early` | `signoff run --early` on the globally placed database |
+| `make vt-share` | SLVT share of the placed cells |
 | `bash .ci/run` | everything that CI runs |
+
+A stage of the flow is kept while the content of its inputs is unchanged
+(`flow/stage_stamps.py`), so a new checkout of an unchanged design does not
+rerun it.
