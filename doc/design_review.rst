@@ -52,7 +52,7 @@ that covers it. Bench runs are named as ``signoff`` names them
    * - R6
      - A main reset during a bridge transfer hangs the bus or replays the access after the reset
      - serious
-     - ERROR and a sticky flag, the request seen low before a new one after a settling wait, wide words committed only whole
+     - ERROR and a sticky flag; no request taken for 32 cycles after the main reset, by which time the slave has dropped any request from before it; wide words committed only whole
      - ``test=resets``, ``test=reset_sweep``, ``test=fabric_reset``
    * - R7
      - AHB memory reads while running change a candidate's constants
@@ -93,7 +93,7 @@ that covers it. Bench runs are named as ``signoff`` names them
      - Ties in the time fit and the selector are undefined
      - minor
      - A fixed tie order (specification sections 4.7 and 4.8)
-     - ``test=ties``
+     - ``test=ties`` (with the extremes case)
 
 2 Second review
 ===============

@@ -422,6 +422,171 @@ def reload(constants, tracks, rng, count=120):
 
 
 # ----------------------------------------------------------------------------
+# Extremes
+# ----------------------------------------------------------------------------
+
+EXTREME_REGIONS = (5, 7, 10)
+
+# chosen chi just under the limit of 65535, against a hypothesis above it
+CHI_NEAR_LIMIT = (61440, 65534)
+
+
+def slow_velocities():
+    """Every bin near 1/beta = 9.4 with the hypotheses a little apart, so that
+    a long path moves the samples by thousands of time steps."""
+    return [[65535, 65535 - 32 * (63 - b), 65535 - 64 * (63 - b)] for b in range(64)]
+
+
+def in_format(config, hits):
+    for j, hit in enumerate(hits):
+        dt = tf.unpack_cal_word(config.cal[j][hit["raw"]["module"]])[2]
+        if not (-4096 <= hit["raw"]["t"] < 4096 and -4096 <= hit["raw"]["t"] + dt < 4096):
+            return False
+    return True
+
+
+def unlimited_chi(hypothesis):
+    """chi of the variant that the refit keeps, before the limit to 65535"""
+    kept = [x for slot, x in hypothesis["x"] if slot != hypothesis["dropped"]]
+    count = len(kept)
+    return tf.asr((count * sum(x * x for x in kept) - sum(kept) ** 2) * tf.RECIP[count], 18)
+
+
+def square_prefixes(hypothesis):
+    total = 0
+    prefixes = []
+    for _, x in hypothesis["x"]:
+        total += x * x
+        prefixes.append(total)
+    return prefixes
+
+
+def carry_radii(c):
+    """Radii at which r * sq lies just above a multiple of 2^16 and the sixth
+    steps there, so a product a few hundred too low moves the path base."""
+    radii = []
+    for r in range(64, 4096):
+        u = tf.sat_s(tf.asr(r * c, 9), 16)
+        product = r * tf.asr(u * u, 16)
+        if product & 0xFFFF < 256 and tf.k6(product >> 16) != tf.k6((product >> 16) - 1):
+            radii.append(r)
+    return radii
+
+
+def floor_samples(constants, config, rng):
+    """Far hits at early times: samples from the floor of -8192 up to about
+    -5700 for every hypothesis, and sums of squares past 2^28."""
+    candidates = []
+    for n, start in enumerate((-4096, -4096, -4096, -3600, -2800, -1600)):
+        region = EXTREME_REGIONS[n % len(EXTREME_REGIONS)]
+        track, hits = phys.accepted_tracks(constants.geometry, rng, region, 1,
+                                           qpt=(1 if n % 2 else -1) / 2.0)[0]
+        for hit in hits:
+            hit["raw"]["r"] = 4095 - int(rng.integers(0, 40))
+            hit["raw"]["t"] = start + int(rng.integers(0, 3))
+        word = phys.candidate_word(track, hits, None, rng)
+        state = tf.fit_candidate(config, word)
+        if start == -4096:
+            pion = state["time"]["hypotheses"][phys.PION]
+            assert all(x == -8192 for _, x in pion["x"]), pion["x"]
+            assert square_prefixes(pion)[4] >= 1 << 28
+        candidates.append((6, word))
+    return candidates
+
+
+def chi_near_limit(constants, config, rng, count):
+    """Pion samples scaled until the pion chi lies just under 65535 while a
+    heavier hypothesis goes above it."""
+    candidates = []
+    while len(candidates) < count:
+        region = EXTREME_REGIONS[len(candidates) % len(EXTREME_REGIONS)]
+        track, hits = phys.accepted_tracks(constants.geometry, rng, region, 1,
+                                           qpt=(1 if len(candidates) % 2 else -1) / 2.0)[0]
+        for j, hit in enumerate(hits):
+            hit["raw"]["r"] = 1200 + 560 * j + int(rng.integers(0, 40))
+        direction = rng.uniform(-1.0, 1.0, tf.SLOTS)
+        base = int(rng.integers(-1500, 0))
+        low, high = 0.0, 2000.0
+        for _ in range(40):
+            scale = (low + high) / 2
+            samples = [base + int(round(scale * d)) for d in direction]
+            trial = with_samples(config, track, hits, None, phys.PION, samples)
+            if not in_format(config, trial):
+                high = scale
+                continue
+            state = tf.fit_candidate(config, phys.candidate_word(track, trial, None))
+            chi = [unlimited_chi(h) for h in state["time"]["hypotheses"]]
+            if chi[phys.PION] < CHI_NEAR_LIMIT[0]:
+                low = scale
+            elif chi[phys.PION] > CHI_NEAR_LIMIT[1]:
+                high = scale
+            else:
+                if max(chi) > 65535 and state["fields"]["hyp"] == phys.PION:
+                    candidates.append((6, phys.candidate_word(track, trial, None, rng)))
+                break
+    return candidates
+
+
+def kaon_refits(constants, config, rng, count):
+    """Kaons whose refit drops x_min, with the remaining squares summing to
+    between 2^14 and 2^15."""
+    candidates = []
+    while len(candidates) < count:
+        n = len(candidates)
+        track, hits = phys.accepted_tracks(constants.geometry, rng, (7, 8)[n % 2], 1,
+                                           qpt=(1 if n % 2 else -1) / float(rng.uniform(2.0, 3.0)),
+                                           species=phys.KAON)[0]
+        base = int(rng.integers(56, 72)) * (1 if n % 3 else -1)
+        samples = [base + x for x in (6, 5, 6, 5, -7, 6)]
+        hits = with_samples(config, track, hits, None, phys.KAON, samples)
+        if not in_format(config, hits):
+            continue
+        word = phys.candidate_word(track, hits, None, rng)
+        state = tf.fit_candidate(config, word)
+        kaon = state["time"]["hypotheses"][phys.KAON]
+        rest = sum(x * x for slot, x in kaon["x"] if slot != kaon["dropped"])
+        assert state["fields"]["hyp"] == phys.KAON and kaon["dropped"] == 4, kaon
+        assert 1 << 14 <= rest < 1 << 15, rest
+        candidates.append((6, word))
+    return candidates
+
+
+def carry_path_bases(constants, config, rng, count):
+    """One hit moved to a radius where the path base product just carries,
+    across slots and curvatures of both charges."""
+    candidates = []
+    while len(candidates) < count:
+        n = len(candidates)
+        region = EXTREME_REGIONS[n % len(EXTREME_REGIONS)]
+        track, hits = phys.accepted_tracks(constants.geometry, rng, region, 1,
+                                           qpt=(1 if n % 2 else -1) / float(rng.uniform(2.0, 4.0)))[0]
+        c = tf.fit_candidate(config, phys.candidate_word(track, hits, None))["pre"]["c"]
+        radii = carry_radii(c)
+        if not radii:
+            continue
+        slot = n % tf.SLOTS
+        hits[slot]["raw"]["r"] = min(radii, key=lambda r: abs(r - hits[slot]["raw"]["r"]))
+        samples = [int(v) for v in rng.integers(-40, 40, tf.SLOTS)]
+        hits = with_samples(config, track, hits, None, phys.PION, samples)
+        if in_format(config, hits):
+            candidates.append((6, phys.candidate_word(track, hits, None, rng)))
+    return candidates
+
+
+def extremes(constants, rng):
+    config = copy.deepcopy(constants.config)
+    config.cut_rphi = 2047
+    config.cut_rz = 2047
+    config.cut_t = 2047
+    config.vel = slow_velocities()
+    candidates = floor_samples(constants, config, rng)
+    candidates += chi_near_limit(constants, config, rng, 4)
+    candidates += kaon_refits(constants, config, rng, 6)
+    candidates += carry_path_bases(constants, config, rng, 12)
+    return config, candidates
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -438,6 +603,8 @@ def main():
     write_case("cuts", constants.config, cuts(constants, rng))
     config, candidates = reload(constants, tracks, rng)
     write_case("reload", config, candidates, workload_addresses)
+    config, candidates = extremes(constants, rng)
+    write_case("extremes", config, candidates)
 
 
 if __name__ == "__main__":

@@ -35,7 +35,6 @@ module tf_bridge (
     logic        request_seen;
     logic [5:0]  settle_count;
     logic        settled;
-    logic        armed;
     logic        in_service;
     logic        acknowledge;
     logic        take;
@@ -87,20 +86,18 @@ module tf_bridge (
         .q   (request_seen)
     );
 
-    // A request still high from before the main reset is never taken,
-    // because the side arms only after it has seen the request low. A short
-    // reset can end before the slave has seen it, and the slave may still
-    // raise a request for a transfer it took before the reset. The slave sees
-    // any reset within three hclk cycles and then drops that request, so the
-    // side waits 32 cycles after its reset before it looks for the low.
+    // The slave sees any main reset within three hclk cycles and then drops
+    // a request that it raised for a transfer taken before the reset, also
+    // when the reset was so short that this side left it first. The side
+    // therefore takes no request for 32 cycles after its reset, by which
+    // time such a request is gone and any request is a new one.
     assign settled = settle_count[5];
-    assign take    = request_seen & armed & ~acknowledge & ~in_service;
+    assign take    = request_seen & settled & ~acknowledge & ~in_service;
 
     // handshake
     always_ff @(posedge clk) begin
         if (rst) begin
             settle_count <= '0;
-            armed        <= 1'b0;
             in_service   <= 1'b0;
             acknowledge  <= 1'b0;
             request      <= 1'b0;
@@ -110,9 +107,6 @@ module tf_bridge (
 
             if (~settled)
                 settle_count <= settle_count + 6'd1;
-
-            if (settled & ~request_seen)
-                armed <= 1'b1;
 
             if (take)
                 in_service <= 1'b1;

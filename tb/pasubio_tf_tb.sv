@@ -25,6 +25,7 @@ module pasubio_tf_tb;
 
     real    period_ns    = 0.943;
     int     period_ps    = 943;
+    int     clock_ps     = 943;
     real    drive_ns     = 0.236;
     string  test_name    = "workload";
     longint cycle        = 0;
@@ -98,11 +99,12 @@ module pasubio_tf_tb;
         .hresp     (ahb_hresp)
     );
 
+    // A test may slow the main clock for a while through clock_ps.
     task automatic run_main_clock();
         int high_ps;
-        high_ps = period_ps / 2;
         forever begin
-            #((period_ps - high_ps) / 1000.0);
+            high_ps = clock_ps / 2;
+            #((clock_ps - high_ps) / 1000.0);
             clk = 1'b1;
             #(high_ps / 1000.0);
             clk = 1'b0;
@@ -685,6 +687,21 @@ module pasubio_tf_tb;
         check_counters(name);
     endtask
 
+    // Ties, then the extremes case on its own configuration: samples at the
+    // floor, chi at its limit, large sums of squares and carrying path bases.
+    task automatic test_ties();
+        test_case("ties");
+        load_case(1, "extremes");
+        load_config(1, 1'b0, "extremes configuration");
+        clear_counters(1'b0, "extremes");
+        set_run(1'b1, "extremes");
+        play_case(1, 8);
+        wait_results();
+        stop_and_drain("extremes");
+        check_case_counts(1, 1, 0, "extremes");
+        check_counters("extremes");
+    endtask
+
     task automatic test_workload();
         real    start_ns;
         real    end_ns;
@@ -1205,6 +1222,10 @@ module pasubio_tf_tb;
         $display("address walk: %0d mapped and %0d unmapped neighbours of the registers", order.size(), unmapped.size());
     endtask
 
+    localparam logic [15:0] SLOW_CAL = 16'h2C80;
+    localparam logic [15:0] SLOW_PRE = 16'h41E0;
+    localparam logic [15:0] SLOW_FIT = 16'hB3F0;
+
     task automatic test_ahb();
         ahb_op_t     op;
         int          id [$];
@@ -1214,6 +1235,8 @@ module pasubio_tf_tb;
         logic [15:0] unmapped [12] = '{16'h000C, 16'h0024, 16'h003C, 16'h0058, 16'h0FFC, 16'h100C,
                                        16'h13FC, 16'h3800, 16'h3FFC, 16'h4800, 16'h7FFC, 16'hE000};
         logic [15:0] read_only [7] = '{ADDR_STATUS, 16'h0040, 16'h0044, 16'h0048, 16'h004C, 16'h0050, 16'h0054};
+        logic [31:0] cal_value [4];
+        logic [31:0] wide_value [8];
 
         startup();
 
@@ -1374,6 +1397,39 @@ module pasubio_tf_tb;
         if (resp !== RESP_ERROR)
             fail($sformatf("ahb: FABRIC_STATUS halfword read answered %s", resp_name(resp)));
         u_ahb.read_expect(ADDR_PT_THRESH, 32'h0000_7FFF, RESP_OKAY, "ahb PT_THRESH kept");
+
+        // macro access with the main clock slower than hclk
+        // At this ratio the acknowledge crosses faster than a macro read
+        // takes, so a read answered before its data returns the wrong word.
+        clock_ps = 10000;
+        u_ahb.idle(4);
+        for (int i = 0; i < 4; i++) begin
+            cal_value[i] = 32'h3C5A_0F00 ^ (32'h1111_1111 * (i + 1));
+            u_ahb.write_expect(SLOW_CAL + 16'(4*i), ~cal_value[i], RESP_OKAY, "ahb slow clock, CAL write");
+            u_ahb.read_expect(SLOW_CAL + 16'(4*i), ~cal_value[i], RESP_OKAY, "ahb slow clock, CAL read");
+            u_ahb.write_expect(SLOW_CAL + 16'(4*i), cal_value[i], RESP_OKAY, "ahb slow clock, CAL rewrite");
+            u_ahb.read_expect(SLOW_CAL + 16'(4*i), cal_value[i], RESP_OKAY, "ahb slow clock, CAL read after the rewrite");
+        end
+        for (int i = 0; i < 4; i++) begin
+            u_ahb.issue_read(SLOW_CAL + 16'(4*i), next);
+            id.push_back(next);
+        end
+        foreach (id[k]) begin
+            u_ahb.collect(id[k], resp, data);
+            if (resp !== RESP_OKAY || data !== cal_value[k])
+                fail($sformatf("ahb slow clock: back-to-back CAL read %0d answered %s with 0x%08h, expected 0x%08h", k,
+                               resp_name(resp), data, cal_value[k]));
+        end
+        id.delete();
+        for (int p = 0; p < 8; p++)
+            wide_value[p] = 32'h0F1E_2D3C + 32'h1020_3040 * p;
+        write_word(SLOW_PRE, 0, 7, wide_value, RESP_OKAY, "ahb slow clock, PRE word");
+        expect_word(SLOW_PRE, 8, wide_value, "ahb slow clock, PRE word");
+        write_word(SLOW_FIT, 0, 1, wide_value, RESP_OKAY, "ahb slow clock, FIT word");
+        expect_word(SLOW_FIT, 2, wide_value, "ahb slow clock, FIT word");
+        clock_ps = period_ps;
+        u_ahb.idle(4);
+        u_ahb.read_expect(SLOW_CAL, cal_value[0], RESP_OKAY, "ahb CAL read at the nominal clock");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1559,6 +1615,25 @@ module pasubio_tf_tb;
             wait_results();
             stop_and_drain("resets, after a short pulse");
             check_counters("resets, after a short pulse");
+        end
+
+        // 1 ns pulses swept over the first cycles after a capture, while the
+        // candidates pass the pre-estimate
+        for (int offset = 2; offset <= 17; offset++) begin
+            load_config(0, 1'b1, "resets, configuration registers");
+            clear_counters(1'b0, "resets");
+            set_run(1'b1, "resets, pulse sweep");
+            play(0, 2 * offset, 2 * offset + 1, 8);
+            ticks(offset);
+            main_reset_pulse(1.0);
+            ticks(RESULT_BOUND);
+            recover_main($sformatf("resets, 1 ns pulse %0d cycles after a candidate", offset));
+            u_ahb.read_expect(ADDR_STATUS, 32'h2, RESP_OKAY, "resets, STATUS after a pulse in the sweep");
+            read_counters(value, "resets, after a pulse in the sweep");
+            for (int i = 0; i < 6; i++)
+                if (value[i] !== 32'h0)
+                    fail($sformatf("resets: %s is %0d after a 1 ns pulse %0d cycles after a candidate", counter_name(i),
+                                   value[i], offset));
         end
 
     endtask
@@ -1863,6 +1938,7 @@ module pasubio_tf_tb;
         void'($value$plusargs("period_ns=%f", period_ns));
         void'($value$plusargs("test=%s", test_name));
         period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+        clock_ps  = period_ps;
         drive_ns  = (period_ps / 4) / 1000.0;
         $display("test %s, main clock %0.3f ns, fabric clock %0.1f ns", test_name, period_ps / 1000.0, HCLK_NS);
 
@@ -1884,7 +1960,7 @@ module pasubio_tf_tb;
             "workload":     test_workload();
             "spacing":      test_case("spacing");
             "fill":         test_case("fill");
-            "ties":         test_case("ties");
+            "ties":         test_ties();
             "cuts":         test_cuts();
             "reload":       test_reload();
             "busy":         test_busy();

@@ -18,7 +18,7 @@ import constants as phys
 import tf_model as tf
 
 CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
-CASES = ("workload", "spacing", "fill", "ties", "cuts", "reload")
+CASES = ("workload", "spacing", "fill", "ties", "cuts", "reload", "extremes")
 
 REGIONS = (2, 7, 8, 13)
 CENTRAL_REGIONS = (7, 8)
