@@ -468,12 +468,12 @@ flip-flop on ``hclk`` that ``rst_n`` clears asynchronously and whose D input
 is tied high, followed by a two-stage synchronizer, so any pulse on
 ``rst_n`` is seen in the fabric domain. When the slave sees it, a transfer
 waiting on the bridge ends with ERROR, the request drops and the MAIN_RESET
-flag is set. After its own reset ends, the main side waits 32 cycles and
-then takes a new request only once it has seen the request low, so a
-request from before the reset never executes. The wait covers a reset so
-short that it ends before the slave has seen it: the slave may still raise
-a request for a transfer taken before the reset, and drops it within three
-``hclk`` cycles of the reset. The bridge's held read data has no reset.
+flag is set. After its own reset ends, the main side takes no request for
+32 cycles. The slave sees any reset within three ``hclk`` cycles and then
+drops a request that it raised for a transfer taken before the reset, also
+when the reset was so short that the main side left it first, so such a
+request never executes. The wait holds for an ``hclk`` period of up to
+8 ns. The bridge's held read data has no reset.
 
 A reset of the fabric domain alone leaves fitting untouched. ``hresetn`` is
 released synchronously to ``hclk``, as AHB-Lite systems do. The slave's
@@ -558,14 +558,14 @@ counter event of the candidate                  1
 stream A (hits into the pre-estimate)           6 to 11
 stream B (hits into the transform)              15 to 20
 stream C (residuals and path bases)             26 to 31
-fit macro reads, row r of both columns          30 + r
+fit macro reads, row r of both columns          29 + r
 fitted q/pT and cot(theta) (``p_valid``)        37
 fitted phi0, z0 and chi-squares (``f_valid``)   45
-result on ``res_valid`` and ``res_data``        61
+result on ``res_valid`` and ``res_data``        62
 =============================================== ==============
 
-The result flip-flops are loaded at the 61st edge after the input
-flip-flops, so the latency from input flip-flop to output flip-flop is 61
+The result flip-flops are loaded at the 62nd edge after the input
+flip-flops, so the latency from input flip-flop to output flip-flop is 62
 cycles, under the bound of 64. The bench measures it on every result.
 
 10 Floorplan

@@ -45,13 +45,13 @@ module tf_fit_array #(
     // Schedule, in cycles after c_first
     // ------------------------------------------------------------------------
 
-    // Row r reads its macros in READ_CYCLE + r, enters the multipliers two
+    // Row r reads its macros in READ_CYCLE + r, enters the multipliers three
     // cycles later and leaves the columns in RESULT_CYCLE + r.
-    localparam int ADDRESS_CYCLE = 3;
+    localparam int ADDRESS_CYCLE = 2;
     localparam int READ_CYCLE    = ADDRESS_CYCLE + 1;
     localparam int CAPTURE_CYCLE = 5;
-    localparam int OFFSET_CYCLE  = READ_CYCLE + 3;
-    localparam int RESULT_CYCLE  = READ_CYCLE + 6;
+    localparam int OFFSET_CYCLE  = READ_CYCLE + 4;
+    localparam int RESULT_CYCLE  = READ_CYCLE + 7;
     localparam int SQUARE_CYCLE  = RESULT_CYCLE + 5;
     localparam int PARAM_LATENCY = RESULT_CYCLE + 1;
     localparam int FIT_LATENCY   = SQUARE_CYCLE + 4;

@@ -14,7 +14,7 @@ module tf_fit_column (
     input  logic [5:0]         row_select,
     input  logic [383:0]       row_rdata,
 
-    // pre-estimate of the row, one cycle after its word
+    // pre-estimate of the row, three cycles after its read data
     input  logic signed [15:0] row_offset,
 
     // row result, saturated to 16 bits
@@ -51,8 +51,11 @@ module tf_fit_column (
     // ------------------------------------------------------------------------
 
     // Read data of an unselected macro is unknown, so the select gates
-    // every word before the OR.
+    // every word before the OR. The word then passes a second register, so
+    // that the multipliers take their operands from flip-flops placed next
+    // to them instead of from the macro side.
     logic [63:0] row_word;
+    logic [63:0] row_held;
     logic [63:0] coefficients;
 
     always_comb begin
@@ -63,7 +66,8 @@ module tf_fit_column (
     end
 
     always_ff @(posedge clk) begin
-        coefficients <= row_word;
+        row_held     <= row_word;
+        coefficients <= row_held;
     end
 
     // exponent follows its row to the shift

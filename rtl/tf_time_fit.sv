@@ -30,7 +30,7 @@ module tf_time_fit (
     input  logic [47:0]          vel_data,
     input  logic [13:0]          cut_tres,
 
-    // time result, 23 cycles after p_valid
+    // time result, 24 cycles after p_valid
     output logic                 time_valid,
     output logic [2:0][15:0]     time_t0,
     output logic [2:0][16:0]     time_chi,
@@ -55,7 +55,7 @@ module tf_time_fit (
     // step 4 + j and the hypothesis lanes in step 6 + j.
     localparam int PARAM_LATENCY = tf_pkg::PARAM_LATENCY;
     localparam int FIT_LATENCY   = tf_pkg::FIT_LATENCY;
-    localparam int RESULT_STEP   = 23;
+    localparam int RESULT_STEP   = 24;
     localparam int RESULT_CYCLE  = PARAM_LATENCY + RESULT_STEP;
     localparam int FIT_STEP      = FIT_LATENCY - PARAM_LATENCY;
     localparam int PATH_DELAY    = PARAM_LATENCY + 4;
@@ -297,14 +297,18 @@ module tf_time_fit (
         end
     end
 
-    // all six slots valid, from step 15
+    // all six slots valid, steps 16 to 21
     logic all_hits;
+    logic hits_counted;
     logic six_hits;
 
     always_ff @(posedge clk) begin
         all_hits <= (token[8] | all_hits) & hit_line[TIME_DELAY-1];
         if (token[14]) begin
-            six_hits <= all_hits;
+            hits_counted <= all_hits;
+        end
+        if (token[15]) begin
+            six_hits <= hits_counted;
         end
     end
 
@@ -347,9 +351,11 @@ module tf_time_fit (
             .sample_slot  (sample_slot),
             .sample_first (token[9]),
             .square_first (token[11]),
+            .sum_last     (token[14]),
             .sum_final    (token[15]),
+            .square_last  (token[16]),
             .square_final (token[17]),
-            .step         (token[20:18]),
+            .step         (token[21:19]),
             .six_hits     (six_hits),
             .cut_tres     (cut_tres),
             .t0           (time_t0[h]),

@@ -16,13 +16,15 @@ module tf_time_lane (
     // candidate steps, counted from p_valid
     input  logic               sample_first,
     input  logic               square_first,
+    input  logic               sum_last,
     input  logic               sum_final,
+    input  logic               square_last,
     input  logic               square_final,
-    input  logic [20:18]       step,
+    input  logic [21:19]       step,
     input  logic               six_hits,
     input  logic [13:0]        cut_tres,
 
-    // result, t0 and dropped held until step 24, chi in step 23 only
+    // result, t0 and dropped held until step 25, chi in step 24 only
     output logic signed [15:0] t0,
     output logic [16:0]        chi,
     output logic [2:0]         dropped
@@ -37,13 +39,15 @@ module tf_time_lane (
     logic signed [34:0] delay_product;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // The path length is shared by the three lanes, so it takes the encoded
+    // operand and the velocity of the lane fans out to the partial products.
     tf_mul #(
-        .A_WIDTH (18),
-        .B_WIDTH (17)
+        .A_WIDTH (17),
+        .B_WIDTH (18)
     ) u_delay (
         .clk     (clk),
-        .a       ($signed({1'b0, path_length})),
-        .b       ($signed({1'b0, velocity})),
+        .a       ($signed({1'b0, velocity})),
+        .b       ($signed({1'b0, path_length})),
         .product (delay_product)
     );
 
@@ -53,8 +57,12 @@ module tf_time_lane (
 
     assign sample_raw = 19'(hit_time) - $signed({2'b00, delay_product[32:16]});
 
+    // An invalid slot gives a zero sample, so its sum and square terms need
+    // no gating.
     always_ff @(posedge clk) begin
-        if (sample_raw > 19'sd8191) begin
+        if (!hit_valid) begin
+            sample <= '0;
+        end else if (sample_raw > 19'sd8191) begin
             sample <= 14'sd8191;
         end else if (sample_raw < -19'sd8192) begin
             sample <= -14'sd8192;
@@ -76,15 +84,13 @@ module tf_time_lane (
     // ------------------------------------------------------------------------
 
     // The sums without x_max and without x_min are kept alongside S1: a new
-    // extreme leaves the old S1 as the sum without it.
+    // extreme leaves the old S1 as the sum without it. The first sample
+    // restarts every sum after the adders, off their paths.
     logic               seen;
     logic               seen_before;
     logic               take_max;
     logic               take_min;
-    logic signed [16:0] addend;
-    logic signed [16:0] sum_base;
-    logic signed [16:0] rest_max_base;
-    logic signed [16:0] rest_min_base;
+    logic signed [16:0] sum_update;
     logic signed [16:0] sum;
     logic signed [16:0] rest_max;
     logic signed [16:0] rest_min;
@@ -93,18 +99,21 @@ module tf_time_lane (
     logic [2:0]         slot_max;
     logic [2:0]         slot_min;
 
-    assign seen_before   = seen & ~sample_first;
-    assign take_max      = sample_valid & (~seen_before | (sample > sample_max));
-    assign take_min      = sample_valid & (~seen_before | (sample < sample_min));
-    assign addend        = sample_valid ? 17'(sample) : 17'sd0;
-    assign sum_base      = sample_first ? 17'sd0 : sum;
-    assign rest_max_base = sample_first ? 17'sd0 : rest_max;
-    assign rest_min_base = sample_first ? 17'sd0 : rest_min;
+    assign seen_before = seen & ~sample_first;
+    assign take_max    = sample_valid & (~seen_before | (sample > sample_max));
+    assign take_min    = sample_valid & (~seen_before | (sample < sample_min));
+    assign sum_update  = sum + 17'(sample);
 
     always_ff @(posedge clk) begin
-        sum      <= sum_base + addend;
-        rest_max <= take_max ? sum_base : rest_max_base + addend;
-        rest_min <= take_min ? sum_base : rest_min_base + addend;
+        if (sample_first) begin
+            sum      <= 17'(sample);
+            rest_max <= '0;
+            rest_min <= '0;
+        end else begin
+            sum      <= sum_update;
+            rest_max <= take_max ? sum : rest_max + 17'(sample);
+            rest_min <= take_min ? sum : rest_min + 17'(sample);
+        end
         if (take_max) begin
             sample_max <= sample;
             slot_max   <= sample_slot;
@@ -133,78 +142,81 @@ module tf_time_lane (
         .product (square)
     );
 
-    logic [1:0] square_valid;
     logic [1:0] update_max;
     logic [1:0] update_min;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            square_valid <= '0;
-            update_max   <= '0;
-            update_min   <= '0;
-            seen         <= 1'b0;
+            update_max <= '0;
+            update_min <= '0;
+            seen       <= 1'b0;
         end else begin
-            square_valid <= {square_valid[0], sample_valid};
-            update_max   <= {update_max[0], take_max};
-            update_min   <= {update_min[0], take_min};
-            seen         <= seen_before | sample_valid;
+            update_max <= {update_max[0], take_max};
+            update_min <= {update_min[0], take_min};
+            seen       <= seen_before | sample_valid;
         end
     end
 
     // S2 <= 6 * 2^26 fits 29 bits
-    logic [28:0] square_addend;
-    logic [28:0] square_sum_base;
-    logic [28:0] square_max_base;
-    logic [28:0] square_min_base;
+    logic [28:0] square_term;
+    logic [28:0] square_update;
     logic [28:0] square_sum;
     logic [28:0] square_rest_max;
     logic [28:0] square_rest_min;
 
-    assign square_addend   = square_valid[1] ? 29'(square[26:0]) : 29'd0;
-    assign square_sum_base = square_first ? 29'd0 : square_sum;
-    assign square_max_base = square_first ? 29'd0 : square_rest_max;
-    assign square_min_base = square_first ? 29'd0 : square_rest_min;
+    assign square_term   = 29'(square[26:0]);
+    assign square_update = square_sum + square_term;
 
     always_ff @(posedge clk) begin
-        square_sum      <= square_sum_base + square_addend;
-        square_rest_max <= update_max[1] ? square_sum_base : square_max_base + square_addend;
-        square_rest_min <= update_min[1] ? square_sum_base : square_min_base + square_addend;
-    end
-
-    // ------------------------------------------------------------------------
-    // Variants in steps 15 to 17: all hits, without x_max, without x_min
-    // ------------------------------------------------------------------------
-
-    logic signed [16:0] sum_hold;
-    logic signed [16:0] sum_next;
-    logic signed [16:0] variant_sum;
-
-    always_ff @(posedge clk) begin
-        if (sum_final) begin
-            sum_hold <= rest_max;
-            sum_next <= rest_min;
+        if (square_first) begin
+            square_sum      <= square_term;
+            square_rest_max <= '0;
+            square_rest_min <= '0;
         end else begin
-            sum_hold <= sum_next;
+            square_sum      <= square_update;
+            square_rest_max <= update_max[1] ? square_sum : square_rest_max + square_term;
+            square_rest_min <= update_min[1] ? square_sum : square_rest_min + square_term;
         end
     end
 
-    assign variant_sum = sum_final ? sum : sum_hold;
+    // ------------------------------------------------------------------------
+    // Variants: all hits, without x_max, without x_min
+    // ------------------------------------------------------------------------
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [33:0] sum_square;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Each variant register takes its first value from the last update of
+    // the sum, a cycle before the sum register holds it.
+    logic signed [16:0] sum_next;
+    logic signed [16:0] variant_sum;
+    logic [28:0]        square_next;
+    logic [28:0]        variant_square;
 
-    tf_mul #(
-        .A_WIDTH (17),
-        .B_WIDTH (17)
-    ) u_sum_square (
-        .clk     (clk),
-        .a       (variant_sum),
-        .b       (variant_sum),
-        .product (sum_square)
-    );
+    always_ff @(posedge clk) begin
+        if (sum_final) begin
+            sum_next <= rest_min;
+        end
+        if (sum_last) begin
+            variant_sum <= sum_update;
+        end else if (sum_final) begin
+            variant_sum <= rest_max;
+        end else begin
+            variant_sum <= sum_next;
+        end
+    end
 
-    // refit thresholds, compared with t0_all in step 18
+    always_ff @(posedge clk) begin
+        if (square_final) begin
+            square_next <= square_rest_min;
+        end
+        if (square_last) begin
+            variant_square <= square_update;
+        end else if (square_final) begin
+            variant_square <= square_rest_max;
+        end else begin
+            variant_square <= square_next;
+        end
+    end
+
+    // refit thresholds, compared with t0_all in step 19
     logic signed [15:0] limit_max;
     logic signed [15:0] limit_min;
     logic signed [15:0] middle;
@@ -225,111 +237,121 @@ module tf_time_lane (
     end
 
     // ------------------------------------------------------------------------
-    // Spread N S2 - S1^2 in steps 17 to 19
+    // Spread N S2 - S1^2, steps 18 to 20
     // ------------------------------------------------------------------------
 
-    logic [28:0] square_hold;
-    logic [28:0] square_next;
-    logic [28:0] variant_square;
-    logic        variant_six;
-    logic        variant_five;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [33:0] sum_square;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    tf_mul #(
+        .A_WIDTH (17),
+        .B_WIDTH (17)
+    ) u_sum_square (
+        .clk     (clk),
+        .a       (variant_sum),
+        .b       (variant_sum),
+        .product (sum_square)
+    );
+
+    // N = 4 + extra, with extra counted for the variant in the square register
+    logic [1:0]  extra;
+    logic [31:0] extra_square;
+    logic [31:0] scaled_square;
+    logic [31:0] sum_square_held;
 
     always_ff @(posedge clk) begin
-        if (square_final) begin
-            square_hold <= square_rest_max;
-            square_next <= square_rest_min;
+        if (square_last) begin
+            extra <= six_hits ? 2'd2 : 2'd1;
         end else begin
-            square_hold <= square_next;
+            extra <= six_hits ? 2'd1 : 2'd0;
         end
     end
 
-    assign variant_square = square_final ? square_sum : square_hold;
-    assign variant_six    = square_final & six_hits;
-    assign variant_five   = square_final ? ~six_hits : six_hits;
+    always_comb begin
+        case (extra)
+            2'd2:    extra_square = {2'b00, variant_square, 1'b0};
+            2'd1:    extra_square = {3'b000, variant_square};
+            default: extra_square = '0;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        scaled_square   <= {1'b0, variant_square, 2'b00} + extra_square;
+        sum_square_held <= sum_square[31:0];
+    end
 
     // N S2 < 2^32 and the spread is never negative, so 32 bits are exact.
     // Every variant saturates chi above 2^19, so the spread is clamped there.
-    logic [31:0] scaled_square;
     logic [31:0] spread_full;
     logic [18:0] spread;
-    logic [18:0] spread_kept;
 
-    always_comb begin
-        if (variant_six) begin
-            scaled_square = {1'b0, variant_square, 2'b00} + {2'b00, variant_square, 1'b0};
-        end else if (variant_five) begin
-            scaled_square = {1'b0, variant_square, 2'b00} + {3'b000, variant_square};
-        end else begin
-            scaled_square = {1'b0, variant_square, 2'b00};
-        end
-    end
-
-    assign spread_full = scaled_square - sum_square[31:0];
+    assign spread_full = scaled_square - sum_square_held;
 
     always_ff @(posedge clk) begin
         spread <= (spread_full[31:19] != '0) ? 19'h7FFFF : spread_full[18:0];
     end
 
     // ------------------------------------------------------------------------
-    // Products with RECIP: t0 of the variants in steps 15 to 17, chi of the
-    // chosen variant in step 20
+    // Products with RECIP: t0 of the variants in steps 19 to 21, chi of the
+    // chosen variant in step 24
     // ------------------------------------------------------------------------
 
+    // The chi operand enters three cycles after the last t0 operand, so it
+    // never meets the t0 operands of the next candidate six cycles later.
     logic [1:0]         variant;
     logic               chosen_all;
     logic               count_full;
-    logic signed [19:0] recip_value;
-    logic [1:0]         recip_factor;   // m = 0, 3 or 5
+    logic signed [16:0] sum_delayed;
+    logic [18:0]        spread_kept;
+    logic [18:0]        spread_chosen;
+    logic signed [19:0] recip_operand;
+    logic [16:0]        recip;
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [35:0] recip_product;
-    /* verilator lint_on UNUSEDSIGNAL */
+    assign chosen_all    = variant == 2'd0;
+    assign count_full    = square_last | (step[21] & chosen_all);
+    assign spread_chosen = (variant == 2'd2) ? spread : spread_kept;
 
-    assign chosen_all  = variant == 2'd0;
-    assign count_full  = sum_final | (step[20] & chosen_all);
-    assign recip_value = step[20] ? $signed({1'b0, (variant == 2'd2) ? spread : spread_kept}) : 20'(variant_sum);
-
-    always_comb begin
-        if (count_full) begin
-            recip_factor = six_hits ? 2'd2 : 2'd1;
+    always_ff @(posedge clk) begin
+        sum_delayed <= variant_sum;
+        if (step[21]) begin
+            recip_operand <= $signed({1'b0, spread_chosen});
         end else begin
-            recip_factor = six_hits ? 2'd1 : 2'd0;
+            recip_operand <= 20'(sum_delayed);
+        end
+    end
+
+    // RECIP(4) = 65536, RECIP(5) = 52429, RECIP(6) = 43691
+    always_ff @(posedge clk) begin
+        if (count_full == six_hits) begin
+            recip <= count_full ? 17'd43691 : 17'd65536;
+        end else begin
+            recip <= 17'd52429;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (step[18] || (step[19] && !chosen_all)) begin
+        if (step[19] || (step[20] && !chosen_all)) begin
             spread_kept <= spread;
         end
     end
 
-    // RECIP(N) = 65536 - m * 4369 with m = 0, 3 or 5, and 4369 = 17 * 257,
-    // so the product takes three adders instead of a multiplier.
-    logic signed [19:0] recip_value_1;
-    logic signed [19:0] recip_value_2;
-    logic signed [22:0] times_m;
-    logic signed [27:0] times_17m;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [37:0] recip_product;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    always_ff @(posedge clk) begin
-        recip_value_1 <= recip_value;
-        case (recip_factor)
-            2'd1:    times_m <= 23'(recip_value) + (23'(recip_value) <<< 1);
-            2'd2:    times_m <= 23'(recip_value) + (23'(recip_value) <<< 2);
-            default: times_m <= '0;
-        endcase
-    end
-
-    always_ff @(posedge clk) begin
-        recip_value_2 <= recip_value_1;
-        times_17m     <= 28'(times_m) + (28'(times_m) <<< 4);
-    end
-
-    always_ff @(posedge clk) begin
-        recip_product <= (36'(recip_value_2) <<< 16) - 36'(times_17m) - (36'(times_17m) <<< 8);
-    end
+    tf_mul #(
+        .A_WIDTH (20),
+        .B_WIDTH (18)
+    ) u_recip (
+        .clk     (clk),
+        .a       (recip_operand),
+        .b       ($signed({1'b0, recip})),
+        .product (recip_product)
+    );
 
     // ------------------------------------------------------------------------
-    // Refit choice in step 18
+    // Refit choice in step 19
     // ------------------------------------------------------------------------
 
     // |S1 * RECIP| < 2^32, so bits 33 to 18 hold t0 of every variant.
@@ -344,7 +366,7 @@ module tf_time_lane (
     assign drop_max   = start_time <= middle;
 
     always_ff @(posedge clk) begin
-        if (step[18]) begin
+        if (step[19]) begin
             if (drop_max ? !refit_max : !refit_min) begin
                 variant <= 2'd0;
                 dropped <= 3'd7;
@@ -359,7 +381,7 @@ module tf_time_lane (
     end
 
     always_ff @(posedge clk) begin
-        if (step[18] || (step[19] && variant == 2'd1) || (step[20] && variant == 2'd2)) begin
+        if (step[19] || (step[20] && variant == 2'd1) || (step[21] && variant == 2'd2)) begin
             t0 <= start_time;
         end
     end
