@@ -19,7 +19,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # stage, result prefixes, inputs (relative to the root; globs allowed)
 STAGES = [
     ("platform", [], ["platform/make_platform.py"]),
-    ("synth", ["1_1_", "1_2_", "clock_period", "mem.json"],
+    ("synth", ["clock_period", "mem.json", "1_1_", "1_2_"],
      ["@rtl/files.f", "rtl/files.f", "flow/config.mk"]),
     ("scan", ["1_synth"], ["flow/scan_swap.tcl"]),
     ("floorplan", ["2_"],
@@ -96,15 +96,19 @@ def check(results, platform):
             with open(sdc) as source, open(target, "w") as copy:
                 copy.write(source.read())
 
-    # kept results newer than every source, in stage order
+    # Kept results newer than every source, in stage order. The flow's own
+    # objects (merged Liberty, ABC constraints) are made from the platform,
+    # so they come between the two.
+    objects = results.replace(os.sep + "results" + os.sep, os.sep + "objects" + os.sep)
     now = time.time()
     step = 0
     for name, outputs in kept:
         if name == "platform":
-            if os.path.isdir(platform):
-                for directory, _, files in os.walk(platform):
-                    for file in files:
-                        os.utime(os.path.join(directory, file), (now, now))
+            for folder, stamp_time in ((platform, now), (objects, now + 0.005)):
+                if os.path.isdir(folder):
+                    for directory, _, files in os.walk(folder):
+                        for file in files:
+                            os.utime(os.path.join(directory, file), (stamp_time, stamp_time))
             continue
         for path in outputs:
             step += 1

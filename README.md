@@ -7,7 +7,7 @@ the track, moves each hit onto an ideal cylinder, fits the track parameters
 and chi-square components with constants selected by region, momentum bin
 and missing-hit pattern, fits the start time under pion, kaon and proton
 hypotheses with one refit, and sends a 128-bit result to its right edge at a
-fixed latency of 61 cycles. It is one flat block on ASAP7 with the metal
+fixed latency of 62 cycles. It is one flat block on ASAP7 with the metal
 stack cut to M1 to M7, with 19 SRAM macros and a 32-bit AHB-Lite control
 port.
 
@@ -29,7 +29,7 @@ placement still misses in the time-fit engine.
 | Main clock | 943 ps at SS, 0.63 V, 100 C, setup uncertainty 28 ps | -209.9 ps worst slack after placement (time fit); every other unit within 36 ps | R04 |
 | Hold | at SS and FF, 8 ps uncertainty | -6.4 ps at FF after placement, before repair | R03 |
 | Throughput | 176.7 million candidates per second | 176.74 per microsecond | bench `test=workload` |
-| Latency, input to output flip-flop | at most 64 cycles, fixed | 61 cycles, the same for every result | bench `test=workload` |
+| Latency, input to output flip-flop | at most 64 cycles, fixed | 62 cycles, the same for every result | bench `test=workload` |
 | Standard cells | about 50,000 (estimate) | 114,152 after synthesis | R04 |
 | Utilization at start | 50% | 50.4% | R03 floorplan check |
 | Outline | width 2.5 times the height | core 375.30 x 150.12 um | R03, R04 |
