@@ -64,7 +64,7 @@ write data is taken in the first cycle of the data phase, as AHB-Lite
 requires the master to hold it stable until the transfer completes.
 The number of wait states of a bridge access is not fixed, because the
 request and acknowledge pass through synchronizers in both directions.
-It is 4 to 6 cycles of ``hclk`` at the nominal clocks. A new
+It is 4 to 7 cycles of ``hclk`` at the nominal clocks. A new
 address phase may follow in the cycle in which the previous transfer
 completes.
 

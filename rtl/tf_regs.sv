@@ -145,6 +145,13 @@ module tf_regs (
     logic [31:0]  fit_word;
     logic [31:0]  macro_word;
     logic         response_next;
+    logic         answer_valid;
+    logic         answer_error;
+    logic         answer_table;
+    logic         answer_table_read;
+    logic [5:0]   answer_bin;
+    logic [1:0]   answer_hypothesis;
+    logic [31:0]  answer_register;
     logic         error_next;
     logic [31:0]  rdata_next;
 
@@ -329,11 +336,13 @@ module tf_regs (
 
     // A host read borrows the read port of the time fit. It is granted only
     // while the fitter is stopped and drained, when the time fit reads nothing.
-    assign table_read_bin = table_read ? table_bin : vel_bin;
+    // A host read of the table uses the read port one cycle after its
+    // request, from registered selects.
+    assign table_read_bin = answer_table_read ? answer_bin : vel_bin;
     assign vel_data       = {velocity[table_read_bin][2], velocity[table_read_bin][1], velocity[table_read_bin][0]};
 
-    assign table_word = (table_hypothesis == 2'd2) ? vel_data[47:32]
-                      : (table_hypothesis == 2'd1) ? vel_data[31:16]
+    assign table_word = (answer_hypothesis == 2'd2) ? vel_data[47:32]
+                      : (answer_hypothesis == 2'd1) ? vel_data[31:16]
                       : vel_data[15:0];
 
     // ========================================================================
@@ -463,12 +472,31 @@ module tf_regs (
     // Response
     // ========================================================================
 
-    // Register and table accesses answer one cycle after the request, macro
-    // reads four cycles after it. The answer is registered, which keeps the
-    // register and table read multiplexers off the bridge's capture path.
-    assign response_next = (request & ~memory_read) | read_done;
-    assign error_next    = request & (denied | (wide_last_write & ~stage_complete));
-    assign rdata_next    = read_done ? macro_word : (table_hit ? {16'd0, table_word} : register_rdata);
+    // Register and table accesses answer two cycles after the request, macro
+    // reads four cycles after it. The request cycle only decodes, and the
+    // read multiplexers work on its registered selects in the next cycle.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            answer_valid      <= 1'b0;
+            answer_table_read <= 1'b0;
+        end
+        else begin
+            answer_valid      <= request & ~memory_read;
+            answer_table_read <= table_read;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        answer_error      <= request & (denied | (wide_last_write & ~stage_complete));
+        answer_table      <= table_hit;
+        answer_bin        <= table_bin;
+        answer_hypothesis <= table_hypothesis;
+        answer_register   <= register_rdata;
+    end
+
+    assign response_next = answer_valid | read_done;
+    assign error_next    = answer_valid & answer_error;
+    assign rdata_next    = read_done ? macro_word : (answer_table ? {16'd0, table_word} : answer_register);
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -61,3 +61,12 @@ from global routing on, and no run has reached it yet.
      - n/a
      - n/a
      - not read
+   * - R05
+     - time fit restructured, latency 62
+     - detailed placement
+     - -75.8
+     - -2.3
+     - -8.7
+     - n/a
+     - n/a
+     - 28,231 (design area)
