@@ -676,9 +676,9 @@ check, because the qualifying synchronizer absorbs any skew.
 The first synthesis at full size replaces the plan's estimate of 52,500
 cells. The count of each unit is listed below, from a synthesis of each
 unit alone onto the LVT cells at the slow corner, before scan, buffering
-and repair (unit-count run of the run table). The whole block synthesizes
-to 110,077 cells with 14,139 um2 of standard cells, and 119,477 cells after
-scan and placement (first placement run).
+and repair. The whole block synthesizes to 114,431 cells with 14,838 um2 of
+standard cells (run R05), and the scan swap, placement and repair add
+about 9% to the cell area.
 
 =================== ================= =========================================================
 Unit                Cells             Main content

@@ -70,3 +70,12 @@ from global routing on, and no run has reached it yet.
      - n/a
      - n/a
      - 28,231 (design area)
+   * - R06
+     - register reads answer from registered selects
+     - detailed placement
+     - -36.2
+     - -1.1
+     - 18 misses
+     - n/a
+     - n/a
+     - 28,175 (design area)

@@ -13,39 +13,39 @@ port.
 
 ![placed block, cells coloured by unit, macros dark grey, channel blockages pink](runs/layout.png)
 
-The picture shows run R04 after detailed placement: input stage (orange)
+The picture shows run R06 after detailed placement: input stage (orange)
 on the left, pre-estimate (light blue), transform (green) and fit array
 (yellow) between the macro rows, time fit (dark blue) and control (pink)
 on the right. Cells whose names carry no unit are grey.
 
-**The block is not signed off.** It has been placed, but not yet clock-tree
-synthesized, routed or run through the whole sign-off, and setup at
-placement still misses in the time-fit engine.
+**The block is not signed off.** It has been placed, within 36.2 ps of the
+period, but not yet clock-tree synthesized, routed or run through the whole
+sign-off.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Main clock | 943 ps at SS, 0.63 V, 100 C, setup uncertainty 28 ps | -209.9 ps worst slack after placement (time fit); every other unit within 36 ps | R04 |
-| Hold | at SS and FF, 8 ps uncertainty | -6.4 ps at FF after placement, before repair | R03 |
+| Main clock | 943 ps at SS, 0.63 V, 100 C, setup uncertainty 28 ps | -36.2 ps worst slack after detailed placement, clocks ideal | R06 |
+| Hold | at SS and FF, 8 ps uncertainty | 18 misses at SRAM inputs after placement, before repair | R06 |
 | Throughput | 176.7 million candidates per second | 176.74 per microsecond | bench `test=workload` |
 | Latency, input to output flip-flop | at most 64 cycles, fixed | 62 cycles, the same for every result | bench `test=workload` |
-| Standard cells | about 50,000 (estimate) | 114,152 after synthesis | R04 |
-| Utilization at start | 50% | 50.4% | R03 floorplan check |
-| Outline | width 2.5 times the height | core 375.30 x 150.12 um | R03, R04 |
+| Standard cells | about 50,000 (estimate) | 113,045 after synthesis, 111,926 placed without taps | R06 |
+| Utilization at start | 50% | 49.5% | R06 floorplan check |
+| Outline | width 2.5 times the height | core 375.30 x 150.12 um | R06 |
 | Layers | M1 to M7 | platform without M8 and M9; routing not run | |
-| SLVT share | at most 35% of cells | 5.1% after placement | R04 |
-| M7 share of the grid | reported | 22.1% per rail over the fit section, 10.8% elsewhere | R03 |
+| SLVT share | at most 35% of cells | 7.2% after placement | R06 |
+| M7 share of the grid | reported | 22.1% per rail over the fit section, 10.8% elsewhere; M6 3.6% per rail | R06 |
 | Static IR drop | at most 3% per rail | not run | |
-| Scan | 16 balanced main chains and one fabric chain | 901 to 902 flip-flops in each main chain, 104 in the fabric chain | R03 |
+| Scan | 16 balanced main chains and one fabric chain | 929 flip-flops in each main chain, 104 in the fabric chain (stitched, no shift simulation yet) | R06 |
 
 Bench figures come from `signoff run signoff/pasubio_tf.toml --only
-lock,design,bench`. The run table and records are in `runs/`.
+lock,design,bench` on the RTL of R06. The run table and records are in `runs/`.
 
 ## Open items
 
-- Setup at placement: the time-fit engine misses by about 210 ps from
-  logic depth (runs/r04_booth_placement.rst).
+- Setup at placement: -36.2 ps in the register decode and the input
+  stage, to be taken by the repair after the clock tree (runs/r06_registered_reads.rst).
 - Clock tree, routing, GDS, IR drop, DRC, LVS and the whole sign-off have
   not been run.
 - The cell count is about twice the plan's estimate (specification,
