@@ -50,8 +50,11 @@ lock,design,bench` on the RTL of R06. The run table and records are in `runs/`.
   not been run.
 - The cell count is about twice the plan's estimate (specification,
   section 13).
-- Two drawn mutants survive, each unobservable at the ports (29 of 30 and
-  19 of 20 caught).
+- Four drawn mutants survive, and the mutant bars pass: an address alias of
+  CNT_STOPPED that shows only in `ahb_hrdata` during a write's completion,
+  one bit of the pre-estimate's phi0 saturation constant, and the lost
+  resets of `tf_regs`'s answer flag and of the pre-estimate's token delay
+  line, whose stray tokens carry no first-slot mark and start nothing.
 
 ## Layout of the repository
 
