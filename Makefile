@@ -9,7 +9,7 @@ CONFIG   = signoff/pasubio_tf.toml
 
 include flow.mk
 
-.PHONY: all cases cases-check model-test lint bench early vt-share layout-image signoff clean
+.PHONY: all cases cases-check model-test lint four-state bench early vt-share layout-image signoff clean
 
 all: place
 
@@ -42,6 +42,10 @@ build/sim/asap7_seq_L.v: $(KIT_SEQ_MODEL)
 lint: build/sim/asap7_seq_L.v
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
 	    --top-module pasubio_tf -f rtl/files.f tb/models/*.v build/sim/asap7_seq_L.v rtl/lint.vlt
+
+# no control output unknown after reset, in a four-state simulation
+four-state:
+	bash scripts/four_state.sh
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 3 --out build/signoff/bench

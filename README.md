@@ -46,8 +46,8 @@ lock,design,bench` on the RTL of R06. The run table and records are in `runs/`.
 
 - Setup at placement: -36.2 ps in the register decode and the input
   stage, to be taken by the repair after the clock tree (runs/r06_registered_reads.rst).
-- Clock tree, routing, GDS, IR drop, DRC, LVS and the whole sign-off have
-  not been run.
+- Clock tree, routing, GDS, IR drop, DRC, LVS, the scan shift simulation
+  and the whole sign-off have not been run.
 - The cell count is about twice the plan's estimate (specification,
   section 13).
 - Four drawn mutants survive, and the mutant bars pass: an address alias of
@@ -86,6 +86,7 @@ the project's sign-off, and OpenROAD, OpenROAD-flow-scripts, Yosys with
 | `make model-test` | physics checks of the reference model |
 | `make cases` | rewrites `tests/cases/` from the model |
 | `make lint` | Verilator lint of the RTL |
+| `make four-state` | four-state Icarus simulation: no control output unknown after reset |
 | `make place` | synthesis, scan swap, floorplan, power grid and placement |
 | `make ci-place` | the flow through global placement with its checks |
 | `make early` | `signoff run --early` on the globally placed database |
