@@ -9,7 +9,7 @@ CONFIG   = signoff/pasubio_tf.toml
 
 include flow.mk
 
-.PHONY: all cases cases-check model-test lint four-state bench early vt-share layout-image signoff clean
+.PHONY: all cases cases-check model-test lint four-state bench early vt-share scan-shift layout-image signoff clean
 
 all: place
 
@@ -61,6 +61,11 @@ early:
 VT_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 vt-share:
 	VT_DB=$(VT_DB) openroad -exit -no_splash scripts/vt_share.tcl
+
+# a pattern through every scan chain of the placed or routed database
+SCAN_DB ?= $(FLOW_RESULTS)/3_place.odb
+scan-shift:
+	SCAN_DB=$(SCAN_DB) bash scripts/scan_shift.sh
 
 # layout picture of the placed block for the README
 LAYOUT_DB ?= $(FLOW_RESULTS)/3_place.odb

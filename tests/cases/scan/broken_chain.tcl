@@ -1,0 +1,53 @@
+# ==============================================================================
+# broken_chain.tcl : bad input for scan_shift.sh, chain 5 cut in the middle
+# ==============================================================================
+
+# openroad -exit; GOOD_DB in, BAD_DB out
+read_db $::env(GOOD_DB)
+
+set block [ord::get_db_block]
+
+# Walk 400 flip-flops into chain 5, through any buffers on the way
+set net [[$block findBTerm {scan_in[5]}] getNet]
+for {set step 0} {$step < 400} {incr step} {
+    set next ""
+    set queue [list $net]
+    while {$next eq "" && [llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                set next $inst
+                break
+            }
+            if {[regexp {^(BUF|INV)} $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {$next eq ""} {
+        error "broken_chain: chain 5 ends after $step flip-flops"
+    }
+    set cut $next
+    set net [[$next findITerm QN] getNet]
+}
+
+# SI of that flop now held low by an existing tie cell
+set low ""
+foreach inst [$block getInsts] {
+    if {[string match TIELO* [[$inst getMaster] getName]]} {
+        set low [[$inst findITerm L] getNet]
+        if {$low ne "NULL"} break
+    }
+}
+if {$low eq "" || $low eq "NULL"} {
+    error "broken_chain: no tie-low net"
+}
+set si [$cut findITerm SI]
+$si disconnect
+$si connect $low
+puts "broken_chain: SI of [$cut getName] tied to [$low getName]"
+
+write_db $::env(BAD_DB)

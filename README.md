@@ -37,7 +37,7 @@ sign-off.
 | SLVT share | at most 35% of cells | 7.2% after placement | R06 |
 | M7 share of the grid | reported | 22.1% per rail over the fit section, 10.8% elsewhere; M6 3.6% per rail | R06 |
 | Static IR drop | at most 3% per rail | not run | |
-| Scan | 16 balanced main chains and one fabric chain | 929 flip-flops in each main chain, 104 in the fabric chain (stitched, no shift simulation yet) | R06 |
+| Scan | 16 balanced main chains and one fabric chain | 929 flip-flops in each main chain, 104 in the fabric chain; a pattern passes every chain | R06, `make scan-shift` |
 
 Bench figures come from `signoff run signoff/pasubio_tf.toml --only
 lock,design,bench` on the RTL of R06. The run table and records are in `runs/`.
@@ -46,8 +46,8 @@ lock,design,bench` on the RTL of R06. The run table and records are in `runs/`.
 
 - Setup at placement: -36.2 ps in the register decode and the input
   stage, to be taken by the repair after the clock tree (runs/r06_registered_reads.rst).
-- Clock tree, routing, GDS, IR drop, DRC, LVS, the scan shift simulation
-  and the whole sign-off have not been run.
+- Clock tree, routing, GDS, IR drop, DRC, LVS and the whole sign-off
+  have not been run.
 - The cell count is about twice the plan's estimate (specification,
   section 13).
 - Four drawn mutants survive, and the mutant bars pass: an address alias of
@@ -91,6 +91,7 @@ the project's sign-off, and OpenROAD, OpenROAD-flow-scripts, Yosys with
 | `make ci-place` | the flow through global placement with its checks |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make vt-share` | SLVT share of the placed cells |
+| `make scan-shift` | shift simulation through all 17 chains of the placed database (about 8 minutes) |
 | `bash .ci/run` | everything that CI runs |
 
 A stage of the flow is kept while the content of its inputs is unchanged
