@@ -63,17 +63,17 @@ that covers it. Bench runs are named as ``signoff`` names them
      - The planned M7 share cannot hold the static drop over the fit section
      - serious
      - The drop is shared 2.4% vertical and 0.6% below, and the M7 pitch follows the load map
-     - static IR run (open)
+     - static IR run (not run yet)
    * - R9
      - The output budget leaves out the clock insertion delay
      - serious
      - Port delays count from the mean arrival, and the tree targets at most 300 ps of insertion
-     - post-tree timing run (open)
+     - post-tree timing run (not run yet)
    * - R10
      - Seventeen chains cannot be balanced to 5% across two domains
      - serious
      - Sixteen main chains balanced to 5%, the fabric chain its own length
-     - scan check and shift simulation (open)
+     - stitch of R06 (16 x 929 and 104) and ``make scan-shift`` on R06, pass
    * - R11
      - Counters saturate within seconds and only a reset clears them
      - minor
@@ -88,7 +88,7 @@ that covers it. Bench runs are named as ``signoff`` names them
      - The size table leaves out SRAM hold buffers and undercounts the velocity table
      - minor
      - Rows added to the size table
-     - cell count after hold repair (open)
+     - cell count after hold repair (not run yet); size table of the specification
    * - R14
      - Ties in the time fit and the selector are undefined
      - minor

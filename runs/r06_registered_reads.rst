@@ -39,4 +39,8 @@ The grid's share of the tracks is unchanged from R03 (M7 22.1% per rail
 over the fit section, 10.8% elsewhere, 29.5% of all M7 tracks; M6 3.6%
 per rail).
 
+The shift simulation of this database passes through all 17 chains
+(``make scan-shift``: ``scan_shift: pass, 1922 cycles, chain lengths 929``
+for chains 0 to 15 and 104 for chain 16, every scan flip-flop on a chain).
+
 Not run: the clock tree, routing, the whole sign-off, IR drop.
