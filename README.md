@@ -50,6 +50,9 @@ lock,design,bench` on the RTL of R06. The run table and records are in `runs/`.
   have not been run.
 - The cell count is about twice the plan's estimate (specification,
   section 13).
+- CI takes about 47 minutes on this machine (bench with mutants about 21,
+  the flow through global placement about 18, `signoff run --early` about
+  3), over the 20-minute aim.
 - Four drawn mutants survive, and the mutant bars pass: an address alias of
   CNT_STOPPED that shows only in `ahb_hrdata` during a write's completion,
   one bit of the pre-estimate's phi0 saturation constant, and the lost
