@@ -4,12 +4,14 @@
 
 SHELL   := /bin/bash
 PYTHON  ?= python3
+PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 CONFIG   = signoff/pasubio_tf.toml
 
 include flow.mk
 
-.PHONY: all cases cases-check model-test lint four-state bench early vt-share scan-shift layout-image signoff clean
+.PHONY: all cases cases-check model-test lint four-state bench early vt-share scan-shift layout-image clock-report \
+        gds-layers gds-layers-bad signoff own-checks grid-share-final clean
 
 all: place
 
@@ -73,8 +75,52 @@ layout-image:
 	LAYOUT_DB=$(LAYOUT_DB) LAYOUT_BOXES=build/layout_boxes.txt openroad -exit -no_splash scripts/layout_image.tcl
 	$(PYTHON) scripts/layout_image.py build/layout_boxes.txt runs/layout.png
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
+# insertion delay, skew and port-register spread of the built tree, slow corner
+CLOCK_DB   ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
+clock-report:
+	FLOW_PLATFORM=$(FLOW_PLATFORM) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=constraints/func.sdc \
+	    openroad -threads 4 -exit -no_splash scripts/clock_report.tcl
+
+# no shape above M7 in the GDS, and the check's bad input
+KIT_LYP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+gds-layers:
+	$(PYTHON_EXE) scripts/gds_layers.py $(FLOW_RESULTS)/6_final.gds $(KIT_LYP) pasubio_tf
+
+gds-layers-bad:
+	mkdir -p build/gds_check
+	$(PYTHON_EXE) tests/cases/gds/make_bad_gds.py build/gds_check/bad.gds
+	! $(PYTHON_EXE) scripts/gds_layers.py build/gds_check/bad.gds $(KIT_LYP)
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+SIGNOFF_OUT = build/signoff/full
+
+# every result from the sources to GDS, the sign-off command, then the
+# project's own checks on the final database; each check runs even when an
+# earlier one fails, and the target fails if any did
+signoff: final
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	for check in own-checks; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+FINAL_DB = $(FLOW_RESULTS)/6_final.odb
+own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory vt-share VT_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory grid-share-final || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow.spef || status=1; \
+	$(MAKE) --no-print-directory gds-layers || status=1; \
+	$(MAKE) --no-print-directory gds-layers-bad || status=1; \
+	exit $$status
+
+grid-share-final:
+	GRID_SHARE_DB=$(FINAL_DB) openroad -exit -no_splash scripts/grid_share.tcl
 
 clean:
 	rm -rf build/flow build/signoff build/platform

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # flow.mk
-# Physical flow targets, platform to placement
+# Physical flow targets, platform to the final database and GDS
 # ------------------------------------------------------------------------------
 
 FLOW_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -9,6 +9,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 FLOW_WORK   ?= $(FLOW_ROOT)/build/flow
 FLOW_CONFIG ?= $(FLOW_ROOT)/flow/config.mk
 FLOW_CORES  ?= 8
+ROUTE_CORES ?= 12
 
 FLOW_PLATFORM = $(FLOW_ROOT)/build/platform/asap7_m7
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/pasubio_tf/base
@@ -20,7 +21,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 
 FLOW_SDC = $(FLOW_ROOT)/constraints/func.sdc
 
-.PHONY: stamps-check platform synth scan-swap floorplan place ci-place check-floorplan grid-share
+# Settings of the stages after placement. ORFS takes its defaults with ?=,
+# so these reach it through the environment, and config.mk (an input of
+# synthesis) stays as it is when they change.
+include $(FLOW_ROOT)/flow/cts.mk
+include $(FLOW_ROOT)/flow/route.mk
+
+.PHONY: stamps-check platform synth scan-swap floorplan place cts grt route final ci-place check-floorplan grid-share
 
 # ==============================================================================
 # Stages
@@ -58,6 +65,23 @@ floorplan: scan-swap
 
 place: floorplan
 	$(ORFS) place
+	$(STAMPS) record $(FLOW_RESULTS) $(FLOW_PLATFORM)
+
+cts: place
+	$(ORFS) cts
+	$(STAMPS) record $(FLOW_RESULTS) $(FLOW_PLATFORM)
+
+grt: cts
+	$(ORFS) grt
+	$(STAMPS) record $(FLOW_RESULTS) $(FLOW_PLATFORM)
+
+# detailed routing is most of the run, and gets more threads
+route: grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
+	$(STAMPS) record $(FLOW_RESULTS) $(FLOW_PLATFORM)
+
+final: route
+	$(ORFS) finish
 	$(STAMPS) record $(FLOW_RESULTS) $(FLOW_PLATFORM)
 
 # ==============================================================================

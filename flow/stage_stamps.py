@@ -25,6 +25,9 @@ STAGES = [
     ("floorplan", ["2_"],
      ["constraints/func.sdc", "flow/floorplan.tcl", "flow/pdn.tcl", "flow/supply_pins.tcl"]),
     ("place", ["3_"], ["flow/scan_stitch.tcl", "flow/global_place_post.tcl"]),
+    ("cts", ["4_"], ["flow/cts.mk", "flow/cts_pre.tcl", "flow/cts_post.tcl"]),
+    ("route", ["5_", "route.guide"], ["flow/route.mk", "flow/grt_pre.tcl"]),
+    ("final", ["6_"], []),
 ]
 
 

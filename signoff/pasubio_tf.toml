@@ -12,6 +12,19 @@ odb   = "build/flow/results/asap7/pasubio_tf/base/6_final.odb"
 gds   = "build/flow/results/asap7/pasubio_tf/base/6_final.gds"
 
 # ==============================================================================
+# Platform
+# ==============================================================================
+
+# The flow's platform is the kit's with the stack cut to M7, written at build
+# time by platform/make_platform.py
+[platform]
+lef = [
+    "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+    "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+# ==============================================================================
 # Modes
 # ==============================================================================
 
@@ -122,6 +135,15 @@ input_ns  = [0.0, 1.8]
 output_ns = [0.0, 1.8]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
+
+# ==============================================================================
+# Coverage
+# ==============================================================================
+
+[[coverage.exclude]]
+module = "tf_time_lane"
+text   = ["sample_raw > 19'sd8191"]
+reason = "hit_time is 13 bits wide and the path delay is subtracted unsigned, so no sample exceeds 4095"
 
 # ==============================================================================
 # Crossings
