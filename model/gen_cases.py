@@ -587,6 +587,93 @@ def extremes(constants, rng):
 
 
 # ----------------------------------------------------------------------------
+# Saturation
+# ----------------------------------------------------------------------------
+
+SATURATION_REGIONS = (5, 7, 10)
+LOUD_COT_REGION = 2
+LOUD_QPT_REGION = 8
+
+
+def unclamped_phi0(config, word):
+    """phi0_pre before its 16-bit clamp"""
+    region, slots = tf.unpack_candidate(word)
+    coef, offsets, radii, weights = tf.unpack_pre_words(
+        [config.read_pre(4 * region + w) for w in range(4)])
+    hits = tf.calibrate(config, slots)
+    tf.fill_missing(hits, tf.missing_pattern(tf.hit_mask(slots)), radii, weights)
+    total = offsets[1] + sum(coef["A_p"][j] * hit["phi"] for j, hit in enumerate(hits))
+    return tf.asr(total, 12)
+
+
+def phi0_beyond_range(constants, config, rng, sign, count):
+    """Tracks that leave the origin beyond the azimuth range and curve into the
+    sector, so phi0_pre clamps by at least 256 counts. The last two miss a hit."""
+    candidates = []
+    while len(candidates) < count:
+        n = len(candidates)
+        region = SATURATION_REGIONS[n % len(SATURATION_REGIONS)]
+        track = phys.random_track(rng, region, qpt=sign * rng.uniform(0.3, 0.7),
+                                  phi0=sign * rng.uniform(0.50, 0.56))
+        hits = phys.simulate(constants.geometry, track, rng)
+        if hits is None:
+            continue
+        missing = None if n < count - 2 else int(rng.integers(0, tf.SLOTS))
+        word = phys.candidate_word(track, hits, missing, rng)
+        if sign * unclamped_phi0(config, word) < 32767 + 256:
+            continue
+        state = tf.fit_candidate(config, word)
+        assert state["pre"]["phi0"] == (32767 if sign > 0 else -32768)
+        candidates.append((6, word))
+    return candidates
+
+
+def loud_row(config, macro, region):
+    """Row coefficients of -512 with no shift, so one edited hit drives the
+    fitted parameter to its negative limit."""
+    for momentum in range(2):
+        for pattern in range(7):
+            address = tf.fit_address(region, momentum, pattern)
+            config.fit[macro][address] = tf.pack_fit_word([-512] * tf.SLOTS, 0)
+
+
+def clamped_parameter(constants, config, rng, region, field, edit, accept, count):
+    """Tracks with one hit moved until the fitted field reaches -32768."""
+    candidates = []
+    while len(candidates) < count:
+        track, hits = phys.accepted_tracks(constants.geometry, rng, region, 1,
+                                           qpt=rng.uniform(-0.1, 0.1))[0]
+        slot = int(rng.integers(0, tf.SLOTS))
+        for delta in range(0, 3000, 10):
+            trial = edited(hits, slot, edit, delta)
+            fields = tf.fit_candidate(config, phys.candidate_word(track, trial, None))["fields"]
+            if fields[field] == -32768 and accept(fields):
+                candidates.append((6, phys.candidate_word(track, trial, None, rng)))
+                break
+    return candidates
+
+
+def saturation(constants, rng):
+    config = copy.deepcopy(constants.config)
+    config.cut_rphi = 2047
+    config.cut_rz = 2047
+    config.cut_t = 2047
+    loud_row(config, 6, LOUD_COT_REGION)
+    loud_row(config, 0, LOUD_QPT_REGION)
+    candidates = phi0_beyond_range(constants, config, rng, 1, 8)
+    candidates += phi0_beyond_range(constants, config, rng, -1, 8)
+
+    # cot at -32768 takes the top of the slope table
+    candidates += clamped_parameter(constants, config, rng, LOUD_COT_REGION, "cot", "z",
+                                    lambda fields: True, 3)
+
+    # qpt at -32768 with |cot| in the first table step gives velocity bin 63
+    candidates += clamped_parameter(constants, config, rng, LOUD_QPT_REGION, "qpt", "phi",
+                                    lambda fields: abs(fields["cot"]) < 512, 3)
+    return config, candidates
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -605,6 +692,8 @@ def main():
     write_case("reload", config, candidates, workload_addresses)
     config, candidates = extremes(constants, rng)
     write_case("extremes", config, candidates)
+    config, candidates = saturation(constants, rng)
+    write_case("saturation", config, candidates)
 
 
 if __name__ == "__main__":

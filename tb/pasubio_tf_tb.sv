@@ -626,6 +626,20 @@ module pasubio_tf_tb;
         u_ahb.read_expect(ADDR_FABRIC_STATUS, 32'h0, RESP_OKAY, {what, ", FABRIC_STATUS after clearing"});
     endtask
 
+    // Clears MAIN_RESET as soon as MAIN_IN_RESET has fallen, so that the next
+    // transfer reaches the main domain as early as the bridge allows.
+    task automatic recover_main_early(input realtime released, input string what);
+        logic [31:0] status;
+        read_fabric_status(status);
+        while (status[1] && $realtime - released < RECOVER_STEPS * HCLK_NS)
+            read_fabric_status(status);
+        if (status[1])
+            fail($sformatf("%s: MAIN_IN_RESET still set %0.1f ns after rst_n rose", what, $realtime - released));
+        if (!status[0])
+            fail($sformatf("%s: MAIN_RESET is not set after a main reset (FABRIC_STATUS 0x%08h)", what, status));
+        u_ahb.write_expect(ADDR_FABRIC_STATUS, 32'h1, RESP_OKAY, what);
+    endtask
+
     // ========================================================================
     // Start-up
     // ========================================================================
@@ -687,19 +701,26 @@ module pasubio_tf_tb;
         check_counters(name);
     endtask
 
-    // Ties, then the extremes case on its own configuration: samples at the
-    // floor, chi at its limit, large sums of squares and carrying path bases.
-    task automatic test_ties();
-        test_case("ties");
-        load_case(1, "extremes");
-        load_config(1, 1'b0, "extremes configuration");
-        clear_counters(1'b0, "extremes");
-        set_run(1'b1, "extremes");
+    task automatic test_next_case(input string name);
+        load_case(1, name);
+        load_config(1, 1'b0, {name, " configuration"});
+        clear_counters(1'b0, name);
+        set_run(1'b1, name);
         play_case(1, 8);
         wait_results();
-        stop_and_drain("extremes");
-        check_case_counts(1, 1, 0, "extremes");
-        check_counters("extremes");
+        stop_and_drain(name);
+        check_case_counts(1, 1, 0, name);
+        check_counters(name);
+    endtask
+
+    // Ties, then the extremes case on its own configuration: samples at the
+    // floor, chi at its limit, large sums of squares and carrying path bases.
+    // The saturation case follows: phi0_pre clamped both ways, and fitted cot
+    // and q/pT at -32768.
+    task automatic test_ties();
+        test_case("ties");
+        test_next_case("extremes");
+        test_next_case("saturation");
     endtask
 
     task automatic test_workload();
@@ -1626,9 +1647,13 @@ module pasubio_tf_tb;
             play(0, 2 * offset, 2 * offset + 1, 8);
             ticks(offset);
             main_reset_pulse(1.0);
+            release_ns = $realtime;
+
+            // the pipeline is empty by the first access the bridge takes
+            recover_main_early(release_ns, $sformatf("resets, 1 ns pulse %0d cycles after a candidate", offset));
+            u_ahb.read_expect(ADDR_STATUS, 32'h2, RESP_OKAY, "resets, first STATUS read after a pulse in the sweep");
+            u_ahb.read_expect(ADDR_CTRL, 32'h0, RESP_OKAY, "resets, CTRL after a pulse in the sweep");
             ticks(RESULT_BOUND);
-            recover_main($sformatf("resets, 1 ns pulse %0d cycles after a candidate", offset));
-            u_ahb.read_expect(ADDR_STATUS, 32'h2, RESP_OKAY, "resets, STATUS after a pulse in the sweep");
             read_counters(value, "resets, after a pulse in the sweep");
             for (int i = 0; i < 6; i++)
                 if (value[i] !== 32'h0)
