@@ -50,7 +50,7 @@ four-state:
 	bash scripts/four_state.sh
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 3 --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/bench
 
 # ==============================================================================
 # Sign-off
@@ -83,14 +83,15 @@ clock-report:
 	    openroad -threads 4 -exit -no_splash scripts/clock_report.tcl
 
 # no shape above M7 in the GDS, and the check's bad input
-KIT_LYP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+KIT_LYP    = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+STREAM_LYT = $(FLOW_PLATFORM)/KLayout/asap7.lyt
 gds-layers:
-	$(PYTHON_EXE) scripts/gds_layers.py $(FLOW_RESULTS)/6_final.gds $(KIT_LYP) pasubio_tf
+	$(PYTHON_EXE) scripts/gds_layers.py $(FLOW_RESULTS)/6_final.gds $(KIT_LYP) $(STREAM_LYT) pasubio_tf
 
 gds-layers-bad:
 	mkdir -p build/gds_check
 	$(PYTHON_EXE) tests/cases/gds/make_bad_gds.py build/gds_check/bad.gds
-	! $(PYTHON_EXE) scripts/gds_layers.py build/gds_check/bad.gds $(KIT_LYP)
+	! $(PYTHON_EXE) scripts/gds_layers.py build/gds_check/bad.gds $(KIT_LYP) $(STREAM_LYT)
 
 # ==============================================================================
 # Sign-off

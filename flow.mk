@@ -26,8 +26,9 @@ FLOW_SDC = $(FLOW_ROOT)/constraints/func.sdc
 # synthesis) stays as it is when they change.
 include $(FLOW_ROOT)/flow/cts.mk
 include $(FLOW_ROOT)/flow/route.mk
+include $(FLOW_ROOT)/flow/final.mk
 
-.PHONY: stamps-check platform synth scan-swap floorplan place cts grt route final ci-place check-floorplan grid-share
+.PHONY: stamps-check platform synth scan-swap floorplan place cts grt route final eco ci-place check-floorplan grid-share
 
 # ==============================================================================
 # Stages
@@ -83,6 +84,27 @@ route: grt
 final: route
 	$(ORFS) finish
 	$(STAMPS) record $(FLOW_RESULTS) $(FLOW_PLATFORM)
+
+# Timing ECO on the routed block (flow/eco.tcl), as a variant of its own that
+# starts from the routed database and ends with its own final database and GDS.
+# It reruns when the routed database's stamp or the script changes.
+FLOW_ECO         = $(FLOW_WORK)/results/asap7/pasubio_tf/eco
+ECO_SETUP_MARGIN ?= 5
+export ECO_SETUP_MARGIN
+eco: route
+	@mkdir -p $(FLOW_ECO)
+	@stamp=$$(cat $(FLOW_RESULTS)/.stamp_route $(FLOW_ROOT)/flow/eco.tcl | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(FLOW_ECO)/.stamp_eco 2>/dev/null)" = "$$stamp" ] && [ -e $(FLOW_ECO)/6_final.gds ]; then \
+	  echo "eco: up to date"; \
+	else \
+	  rm -rf $(FLOW_ECO) && mkdir -p $(FLOW_ECO) && \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO)/5_0_routed.odb && \
+	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO)/5_0_routed.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(ORFS) FLOW_VARIANT=eco do-finish && \
+	  echo $$stamp > $(FLOW_ECO)/.stamp_eco; \
+	fi
 
 # ==============================================================================
 # CI: through global placement, then the placement checks

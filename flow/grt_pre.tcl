@@ -3,7 +3,12 @@
 # Ahead of global route and its timing repair
 # ------------------------------------------------------------------------------
 
-# Repair after global route works on the worst tenth of the failing endpoints
-# only. At 100% it spent 20 minutes on 537 endpoints without moving the worst
-# slack, and the extracted timing of the routed block is the one judged.
-set ::env(TNS_END_PERCENT) 10
+# Setup repair after global route is bounded. Unbounded, it took the worst
+# slack from -71.5 ps to -24.4 ps within 460 iterations and then stalled on one
+# time-fit multiplier endpoint for over 700 more, both with every failing
+# endpoint and with the worst tenth. The extracted slack of the routed block
+# came out about 20 ps better than this stage's estimate.
+proc ::repair_timing_helper {args} {
+    log_cmd repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 500 -verbose
+    log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}

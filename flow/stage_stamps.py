@@ -27,7 +27,7 @@ STAGES = [
     ("place", ["3_"], ["flow/scan_stitch.tcl", "flow/global_place_post.tcl"]),
     ("cts", ["4_"], ["flow/cts.mk", "flow/cts_pre.tcl", "flow/cts_post.tcl"]),
     ("route", ["5_", "route.guide"], ["flow/route.mk", "flow/grt_pre.tcl"]),
-    ("final", ["6_"], []),
+    ("final", ["6_"], ["flow/final.mk", "flow/final_pre.tcl"]),
 ]
 
 

@@ -2,12 +2,13 @@
 # ==============================================================================
 # gds_layers.py : no shape in the GDS on any layer above M7
 # ==============================================================================
-"""Reads a GDS with KLayout and the kit's layer properties, counts the shapes
+"""Reads a GDS with KLayout, the kit's layer properties and the flow's stream
+layer map, counts the shapes
 of every layer in the top cell and the cells that it uses (each cell's own
 shapes once, not once for each instance), and fails on any shape on V7, M8,
-V8 or M9, and on any layer that the kit's properties do not name.
+V8 or M9, and on any layer that neither names.
 
-    $PYTHON_EXE scripts/gds_layers.py GDS KIT_LYP [TOP]
+    $PYTHON_EXE scripts/gds_layers.py GDS KIT_LYP STREAM_LYT [TOP]
 """
 
 import re
@@ -33,17 +34,32 @@ def kit_layers(lyp_path):
     return names
 
 
+def stream_layers(lyt_path):
+    """{(layer, datatype): name} from the layer map of the flow's .lyt."""
+    text = open(lyt_path).read()
+    names = {}
+    for entry in re.findall(r"'([^']*)'", "".join(re.findall(r"<layer-map>(.*?)</layer-map>", text, re.S))):
+        match = re.match(r"\s*(\S+)\s*:\s*(\d+)/(\d+)\s*$", entry)
+        if match is None:
+            sys.exit("gds_layers: FAIL unparsed layer map entry '%s' in %s" % (entry, lyt_path))
+        names[(int(match.group(2)), int(match.group(3)))] = match.group(1)
+    if not names:
+        sys.exit("gds_layers: FAIL no layer map read from %s" % lyt_path)
+    return names
+
+
 def main():
-    if len(sys.argv) not in (3, 4):
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
-    gds_path, lyp_path = sys.argv[1], sys.argv[2]
-    names = kit_layers(lyp_path)
+    gds_path, lyp_path, lyt_path = sys.argv[1:4]
+    names = stream_layers(lyt_path)
+    names.update(kit_layers(lyp_path))
     layout = db.Layout()
     layout.read(gds_path)
-    if len(sys.argv) == 4:
-        top = layout.cell(sys.argv[3])
+    if len(sys.argv) == 5:
+        top = layout.cell(sys.argv[4])
         if top is None:
-            sys.exit("gds_layers: FAIL no cell %s in %s" % (sys.argv[3], gds_path))
+            sys.exit("gds_layers: FAIL no cell %s in %s" % (sys.argv[4], gds_path))
     else:
         tops = layout.top_cells()
         if len(tops) != 1:
@@ -63,7 +79,7 @@ def main():
         name = names.get(key)
         verdict = "ok"
         if name is None:
-            verdict = "FAIL not a layer of the kit"
+            verdict = "FAIL named by neither the kit nor the stream map"
             failures += 1
         elif info.layer in ABOVE_M7:
             verdict = "FAIL above M7"

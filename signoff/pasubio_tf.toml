@@ -6,10 +6,14 @@ include  = "signoff/pasubio_tf.limits.toml"
 design   = "design.json"
 patience = 4
 
+# results of the flow; -D results=FOLDER judges a copy kept elsewhere
+[vars]
+results = "build/flow/results/asap7/pasubio_tf/base"
+
 [files]
-synth = "build/flow/results/asap7/pasubio_tf/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/pasubio_tf/base/6_final.odb"
-gds   = "build/flow/results/asap7/pasubio_tf/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ==============================================================================
 # Platform
@@ -62,6 +66,17 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped after floorplan and stitched after global placement"
+
+# ==============================================================================
+# Structure
+# ==============================================================================
+
+# IDLE and BUSY both answer a zero-wait OKAY, and SEQ is taken as NONSEQ, so
+# the slave reads only the upper bit of the transfer type
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "AHB-Lite slave: htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which answer alike"
 
 # ==============================================================================
 # Ports that the specification's port limits leave out
