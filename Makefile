@@ -11,7 +11,7 @@ CONFIG   = signoff/pasubio_tf.toml
 include flow.mk
 
 .PHONY: all cases cases-check model-test lint four-state bench early vt-share scan-shift layout-image clock-report \
-        gds-layers gds-layers-bad signoff own-checks grid-share-final clean
+        gds-layers gds-layers-bad layout-routed signoff own-checks grid-share-final clean
 
 all: place
 
@@ -75,6 +75,10 @@ layout-image:
 	LAYOUT_DB=$(LAYOUT_DB) LAYOUT_BOXES=build/layout_boxes.txt openroad -exit -no_splash scripts/layout_image.tcl
 	$(PYTHON) scripts/layout_image.py build/layout_boxes.txt runs/layout.png
 
+# routed layers of the final GDS for the README
+layout-routed:
+	$(PYTHON_EXE) scripts/gds_image.py $(FLOW_RESULTS)/6_final.gds $(KIT_LYP) runs/layout_routed.png 900
+
 # insertion delay, skew and port-register spread of the built tree, slow corner
 CLOCK_DB   ?= $(FLOW_RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
@@ -115,7 +119,7 @@ own-checks:
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory vt-share VT_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory grid-share-final || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow.spef || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory gds-layers || status=1; \
 	$(MAKE) --no-print-directory gds-layers-bad || status=1; \
 	exit $$status

@@ -503,7 +503,8 @@ domain. No chain crosses a domain or ends on a synchronizer's first stage.
 9 Micro-architecture
 ====================
 
-This section is written for the RTL and is completed at RTL freeze.
+The RTL is frozen with the micro-architecture below. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 9.1 Streams
 -----------
@@ -539,7 +540,7 @@ tf_regs        registers, counters, velocity table, host access to macros
 ============== ============================================================== =========
 
 The cycle offsets of each unit and the fixed latency are given in
-section 9.3 at RTL freeze.
+section 9.3.
 
 9.3 Schedule
 ------------
@@ -579,8 +580,20 @@ of the scan netlist and the macro area together, at 50% starting
 utilization, give the core area, and the core is 2.5 times as wide as it is
 tall, so its height is sqrt(area / 2.5). The floorplan script computes both,
 snaps the height to whole rows (grown by rows until the top macros' pins
-fall on M4 tracks) and the width to the site grid. The figures of each run
-are in the run records, and the outline is fixed at RTL freeze.
+fall on M4 tracks) and the width to the site grid.
+
+The outline is fixed at RTL freeze with the figures below, from the
+synthesized netlist of the frozen RTL (run R06 and later).
+
+=============================== ===============================
+Quantity                        Value
+=============================== ===============================
+Standard-cell area (scan)       15,793.2 um2
+Macro area                      12,089.7 um2
+Core area at 50%                55,765.8 um2, snapped to 56,340.0 um2
+Core                            375.30 x 150.12 um
+Die (1.08 um margin)            377.46 x 152.28 um, 57,479.6 um2
+=============================== ===============================
 
 10.2 Macros
 -----------
@@ -661,7 +674,20 @@ data passes at most one adder or one multiplexer before its flip-flop. SRAM
 inputs need 50 ps of hold at every corner. LVT is the main flavour, and
 SLVT is limited to 35% of the cells.
 
-12.3 Crossings
+12.3 Clock tree
+---------------
+
+The tree of ``clk`` is built from SLVT BUFx12 buffers, with the clock wires
+modelled on M5. The SRAM clock pins are taken off the clock net while the
+tree is built and each is then connected to the nearest leaf of the
+register tree, so that an SRAM is clocked with the flip-flops that feed it
+rather than on a macro tree of its own. The tree builder treats the 197
+clock gates as a separate group and balances the gated branches against
+the register tree with delay buffers. Timing repair after the tree reads
+the SDC again, so that the port budgets count from the built tree's mean
+arrival.
+
+12.4 Crossings
 --------------
 
 The bridge's request and acknowledge cross through two-stage synchronizers,
