@@ -63,12 +63,12 @@ that covers it. Bench runs are named as ``signoff`` names them
      - The planned M7 share cannot hold the static drop over the fit section
      - serious
      - The drop is shared 2.4% vertical and 0.6% below, and the M7 pitch follows the load map
-     - static IR run (not run yet)
+     - sign-off ``ir`` on R07 and R08: misses, 3.47% on VDD in the left section (input stage), 2.33% over the fit section; open in signoff/pending
    * - R9
      - The output budget leaves out the clock insertion delay
      - serious
      - Port delays count from the mean arrival, and the tree targets at most 300 ps of insertion
-     - post-tree timing run (not run yet)
+     - ``make clock-report`` after the tree of R07: port registers within 17.1 ps of the mean, ``res_`` slack +212 ps; insertion 346 ps mean, over the aim; sign-off ``clocks`` passes on R07
    * - R10
      - Seventeen chains cannot be balanced to 5% across two domains
      - serious
@@ -88,7 +88,7 @@ that covers it. Bench runs are named as ``signoff`` names them
      - The size table leaves out SRAM hold buffers and undercounts the velocity table
      - minor
      - Rows added to the size table
-     - cell count after hold repair (not run yet); size table of the specification
+     - R07 and R08 after hold repair: 8,183 hold buffers after the tree and about 940 more after global route; size table of the specification
    * - R14
      - Ties in the time fit and the selector are undefined
      - minor

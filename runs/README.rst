@@ -7,10 +7,12 @@ Run table
 ==========
 
 Each run that decided something is listed below, in order, with a record
-of its own. Slacks are at the slow corner with the clock ideal, 28 ps of
-setup uncertainty and 5% derates, from the flow's placement parasitics
-estimate. Hold is at the fast corner. Overflow and DRC count only exist
-from global routing on, and no run has reached it yet.
+of its own. Slacks are at the slow corner with 28 ps of setup uncertainty
+and 5% derates. Up to R06 they come from the flow's placement estimate with
+the clock ideal. From R07 on they are sign-off figures, from parasitics
+that the ``signoff`` command extracts from the routed block, with the clock
+tree propagated. Hold is at the fast corner in the functional mode. The DRC
+column counts the detailed router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +81,21 @@ from global routing on, and no run has reached it yet.
      - n/a
      - n/a
      - 28,175 (design area)
+   * - R07
+     - clock tree, global and detailed route, GDS
+     - routed, full sign-off
+     - -49.9
+     - -1.08
+     - -8.3
+     - 0
+     - 0
+     - 29,356 (design area)
+   * - R08
+     - bounded setup repair after global route
+     - routed, full sign-off
+     - -12.8
+     - -0.04
+     - -9.0
+     - 0
+     - 0
+     - 29,372 (design area)

@@ -1,0 +1,92 @@
+.. ==========================================================================
+.. r08_bounded_repair.rst : routed block with bounded setup repair
+.. ==========================================================================
+
+==============================================
+R08 Routed block with bounded setup repair
+==============================================
+
+R07's clock tree (``4_cts.odb``) is taken through global route again, with
+setup repair bounded at 500 iterations on the worst tenth of the failing
+endpoints, then hold repair at 10 ps, detailed route, fillers, the removal
+of the channel placement blockages, and GDS. Flow of commit 9e45113, RTL of
+commit de1f14d.
+
+.. code-block:: text
+
+   0*    |  -71.455 | ... | u_regs.stage_data\[185\]$_DFFE_PP_/D
+   final |  -23.363 | -3959.1 | -2455.9 | 271 | u_transform.u_dcot.partial_high\[22\]$_DFF_P_/D
+   [INFO RSZ-0051] Resized 3097 instances: 120 up, 0 up match, 0 down, 2977 VT
+   [INFO RSZ-0032] Inserted 936 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 32:58.04 (12 threads), peak memory 19.8 GB
+   Design area 29372 um^2 52% utilization.
+   final_pre: 10 placement blockages removed
+
+Sign-off
+========
+
+``signoff run signoff/pasubio_tf.toml -j 3 -D results=...`` on a copy of
+R08's results. Every check below completed. The drc check ran on 9 of its
+122 windows in the first hour and had not finished when this record was
+written; gatesim, mutants and rtl were still running.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, placement, design, grid, crossings, lvs, equiv,
+         parasitics, corners, macros, coverage, power
+   FAIL  electrical  slew/func/SS: 2 pins over; worst place24660/A 0.3416 ns (at most 0.32)
+                     port_buffers: 11 ports meet logic with no buffer or pad between: scan_in[10], ...
+   FAIL  slack       setup/func/SS: -0.012759 ns, u_ingress.capture_valid[5] to
+                       u_ingress.fill_diff_phi[16]; 5 of 31518 endpoints miss, by 0.04352 ns in all
+                     hold/func/FF: -0.008994 ns, u_ingress.port_data[288] to u_ingress.capture_phi[4][11];
+                       72 of 31515 endpoints miss
+                     hold/shift/SS: -0.048692 ns, scan_in[15] to u_selector.res_data[4]/SI; 9 endpoints
+                     hold/shift/TT: -0.039935 ns, 9 endpoints; hold/shift/FF: -0.035569 ns, 81 endpoints
+   FAIL  ir          drop/VDD: 3.4721 % (at most 3), 24.3 mV at clkbuf_6_5__f_clk_regs (9.72, 95.31)
+                     drop/VSS: 3.4616 % (at most 3), 24.2 mV at clkbuf_6_5__f_clk_regs (9.72, 95.04)
+
+=========================== ============ ============
+Figure                      R07          R08
+=========================== ============ ============
+Setup, func, SS (ps)        -49.9        -12.8
+Setup endpoints missing     90           5
+Hold, func, FF (ps)         -8.3         -9.0
+Hold, shift, SS (ps)        -47.7        -48.7
+Slew pins over the limit    14           2
+Static drop, VDD            3.47%        3.47%
+Standard cells              not read     124,159
+SLVT share                  not read     11.0%
+=========================== ============ ============
+
+The bounded repair took setup from -49.9 ps to -12.8 ps at sign-off, and
+the five remaining endpoints are in the input stage's fill path. The
+project's own checks on R08:
+
+.. code-block:: text
+
+   clock_report: clk registers 14866, insertion mean 320.9 ps, min 296.7 ps,
+                 max 349.3 ps, skew 52.6 ps (extracted, SS)
+   clock_report: clk port registers 530, worst 21.7 ps from the mean
+   clock_report: res_ ports, worst setup slack 234.7 ps
+   vt_share: 13704 of 124159 standard cells are SLVT (11.0%), limit 35%
+   gds_layers: PASS no shape above M7
+   M7 fit 123.57 to 253.89 um: 22.1% a rail; left and right: 10.8%; M6 3.6%
+
+Trial after R08
+===============
+
+Global route again with a scan-input buffer on each ``scan_in`` port, a
+10% slew margin and a 20 ps hold margin. The hold repair found 11,834
+endpoints under the margin and had inserted 2,573 buffers after 1,740
+iterations, so the trial was stopped and not taken. A margin of 20 ps
+would add about 10,000 buffers for 72 endpoints that miss by at most 9 ps.
+
+Open
+====
+
+The remaining misses are listed in ``signoff/pending``. The next full
+run needs the scan inputs timed for hold in the flow's SDC and buffered at
+the stitch, a slew margin in repair_design, a denser M7 pitch over the
+input stage, the hold and setup ECO on extracted parasitics, and a look at
+the DRC markers beyond the stock rules.

@@ -11,53 +11,77 @@ fixed latency of 62 cycles. It is one flat block on ASAP7 with the metal
 stack cut to M1 to M7, with 19 SRAM macros and a 32-bit AHB-Lite control
 port.
 
-![placed block, cells coloured by unit, macros dark grey, channel blockages pink](runs/layout.png)
+![routed block of R08: M7 straps blue, M6 red, M5 green, M4 orange, M3 violet, M2 grey](runs/layout_routed.png)
 
-The picture shows run R06 after detailed placement: input stage (orange)
-on the left, pre-estimate (light blue), transform (green) and fit array
-(yellow) between the macro rows, time fit (dark blue) and control (pink)
-on the right. Cells whose names carry no unit are grey.
+The picture shows the routed layers of run R08's GDS. The M7 straps are
+twice as dense over the fit section in the middle, where the SRAM macros
+stand in two rows along the top and bottom edges. The same block by unit
+is in `runs/layout.png` (input stage on the left, pre-estimate, transform
+and fit array between the macro rows, time fit and control on the right).
 
-**The block is not signed off.** It has been placed, within 36.2 ps of the
-period, but not yet clock-tree synthesized, routed or run through the whole
-sign-off.
+**The block is not signed off.** It is routed to GDS on M1 to M7 and has
+been through the whole sign-off in both modes (`func`, `shift`) at the
+SS, TT and FF corners (runs R07 and R08). The misses are listed with their
+figures in `signoff/pending` and below.
 
 ## Targets and results
 
+The RTL is frozen at commit de1f14d (latency 62 cycles). R08 was built by
+the flow of commit 9e45113 and judged by `signoff run` with the
+configuration of that commit and later.
+
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Main clock | 943 ps at SS, 0.63 V, 100 C, setup uncertainty 28 ps | -36.2 ps worst slack after detailed placement, clocks ideal | R06 |
-| Hold | at SS and FF, 8 ps uncertainty | 18 misses at SRAM inputs after placement, before repair | R06 |
-| Throughput | 176.7 million candidates per second | 176.74 per microsecond | bench `test=workload` |
-| Latency, input to output flip-flop | at most 64 cycles, fixed | 62 cycles, the same for every result | bench `test=workload` |
-| Standard cells | about 50,000 (estimate) | 113,045 after synthesis, 111,926 placed without taps | R06 |
-| Utilization at start | 50% | 49.5% | R06 floorplan check |
-| Outline | width 2.5 times the height | core 375.30 x 150.12 um | R06 |
-| Layers | M1 to M7 | platform without M8 and M9; routing not run | |
-| SLVT share | at most 35% of cells | 7.2% after placement | R06 |
-| M7 share of the grid | reported | 22.1% per rail over the fit section, 10.8% elsewhere; M6 3.6% per rail | R06 |
-| Static IR drop | at most 3% per rail | not run | |
-| Scan | 16 balanced main chains and one fabric chain | 929 flip-flops in each main chain, 104 in the fabric chain; a pattern passes every chain | R06, `make scan-shift` |
+| Main clock | 943 ps at SS, setup uncertainty 28 ps, 5% derates | -12.8 ps worst slack in `func` at SS, 5 of 31,518 endpoints (miss) | R08 sign-off |
+| Hold | every corner and mode | `func`: -9.0 ps at FF on 72 endpoints; `shift`: -48.7 ps at SS from the scan inputs (misses) | R08 sign-off |
+| Throughput | 176.7 million candidates per second | 176.74 per microsecond | bench `test=workload`, R08 sign-off |
+| Latency, input to output flip-flop | at most 64 cycles, fixed | 62 cycles, the same for every result | bench, R08 sign-off |
+| Gate-level simulation | every run on both netlists | R08_GATESIM | R08 sign-off |
+| Standard cells | about 50,000 (estimate); sign-off ceiling 150,000 after synthesis | 113,045 after synthesis, 124,159 routed | R06, R08 |
+| Utilization at start | 50% | 49.5% (52% with repair and hold buffers) | R06, R08 |
+| Outline | width 2.5 times the height | core 375.30 x 150.12 um, die 377.46 x 152.28 um | R06 to R08 |
+| Layers | M1 to M7 | no shape above M7 (`make gds-layers`) | R08 |
+| Clock tree | insertion at most 300 ps at SS; port registers within 30 ps of the mean | insertion 320.9 ps mean, 349.3 ps at the latest register (miss); port registers within 21.7 ps of the mean; sign-off `clocks` passes on R07 | R08 (`make clock-report`, extracted), R07 sign-off |
+| SLVT share | at most 35% of cells | 11.0% | R08 (`make vt-share`) |
+| M7 share of the grid | reported | 22.1% per rail over the fit section, 10.8% elsewhere; M6 3.6% per rail | R08 (`make grid-share-final`) |
+| Static IR drop | at most 3% per rail at TT with the workload's power | 3.47% on VDD and 3.46% on VSS at 24.3 mV, worst at (9.72, 95.31) um in the left section (miss); fit section 2.33% | R08 sign-off |
+| DRC, LVS | no error beyond a stock block's | LVS passes; DRC has not finished on the whole block, and its windows that ran hold markers beyond a stock block's (GCUT.AUX.1, M2.A.1, M4.W.5, V1.M2.EN.2) | R08 sign-off |
+| Scan | 16 balanced main chains and one fabric chain | 929 flip-flops in each main chain, 104 in the fabric chain; a pattern passes every chain | R08_SCAN |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100% of lines, 99.7% of branches; 29 of 30 and 18 of 20 | bench with coverage and mutants on commit b25e376 |
 
-Bench figures come from `signoff run signoff/pasubio_tf.toml --only
-lock,design,bench` on the RTL of R06. The run table and records are in `runs/`.
+Figures of each run are in `runs/`, with the run table in
+`runs/README.rst`.
 
 ## Open items
 
-- Setup at placement: -36.2 ps in the register decode and the input
-  stage, to be taken by the repair after the clock tree (runs/r06_registered_reads.rst).
-- Clock tree, routing, GDS, IR drop, DRC, LVS and the whole sign-off
-  have not been run.
+Each miss of the sign-off stands in `signoff/pending` with its figure and
+cause. In short, from R08:
+
+- Setup misses by 12.8 ps on five input-stage endpoints, and hold by 9.0 ps
+  on 72 at FF. The repair after global route is bounded, and the timing
+  ECO on the routed block (`flow/eco.tcl`) does not run to the end yet.
+- The scan inputs miss hold in the `shift` mode by up to 48.7 ps and have no
+  port buffer, because the flow's SDC takes them as false paths and the
+  stitch joins them after the ports were buffered.
+- Two pins exceed the 320 ps slew limit by up to 21.6 ps.
+- Static IR drop is 3.47% against 3% in the left section, where the input
+  stage sits under the sparse M7 pitch.
+- The DRC deck has not finished on the whole block. The windows that ran
+  hold markers of GCUT.AUX.1, M2.A.1, M3.A.1, M4.W.5 and V1.M2.EN.2, rules
+  that stock blocks do not break.
+- The clock insertion delay is 349 ps at the latest register against the
+  300 ps aim (`make clock-report`), because the gated branches are balanced
+  against the register tree with delay buffers.
 - The cell count is about twice the plan's estimate (specification,
-  section 13).
-- CI takes about 47 minutes on this machine (bench with mutants about 21,
-  the flow through global placement about 18, `signoff run --early` about
-  3), over the 20-minute aim.
-- Four drawn mutants survive, and the mutant bars pass: an address alias of
-  CNT_STOPPED that shows only in `ahb_hrdata` during a write's completion,
-  one bit of the pre-estimate's phi0 saturation constant, and the lost
-  resets of `tf_regs`'s answer flag and of the pre-estimate's token delay
-  line, whose stray tokens carry no first-slot mark and start nothing.
+  section 13), inside the sign-off ceiling.
+- Three drawn mutants survive (29 of 30 and 18 of 20 caught, against bars
+  of 26 and 14): an address alias of CNT_STOPPED that shows only in
+  `ahb_hrdata` during a write's completion, which the specification leaves
+  undefined, and the lost resets of `tf_regs`'s answer flag and of the
+  pre-estimate's token delay line, which no input in functional mode makes
+  visible (the reset lasts at least two cycles, and stray tokens carry no
+  first-slot mark).
+- CI takes about an hour on this machine, over the 20-minute aim.
 
 ## Layout of the repository
 
@@ -85,16 +109,22 @@ the project's sign-off, and OpenROAD, OpenROAD-flow-scripts, Yosys with
 
 | Command | What it does |
 |---|---|
-| `signoff run signoff/pasubio_tf.toml --only lock,design,bench,mutants` | the test command (`make bench`) |
+| `signoff run signoff/pasubio_tf.toml --only lock,design,bench,coverage,mutants -j 3` | the test command (`make bench`) |
 | `make model-test` | physics checks of the reference model |
 | `make cases` | rewrites `tests/cases/` from the model |
 | `make lint` | Verilator lint of the RTL |
 | `make four-state` | four-state Icarus simulation: no control output unknown after reset |
 | `make place` | synthesis, scan swap, floorplan, power grid and placement |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route, final database and GDS |
+| `make signoff` | every result to GDS, then `signoff run` in full and the project's own checks (`make own-checks`) |
+| `make eco` | timing ECO on the routed block (`flow/eco.tcl`); not yet run to the end |
 | `make ci-place` | the flow through global placement with its checks |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make vt-share` | SLVT share of the placed cells |
-| `make scan-shift` | shift simulation through all 17 chains of the placed database (about 8 minutes) |
+| `make scan-shift` | shift simulation through all 17 chains of the placed or final database (about 8 minutes) |
+| `make clock-report` | insertion delay, skew and port-register spread of the tree at SS |
+| `make gds-layers` | no shape above M7 in the GDS (`make gds-layers-bad` shows it failing on an M8 shape) |
+| `make layout-image`, `make layout-routed` | the two pictures in `runs/` |
 | `bash .ci/run` | everything that CI runs |
 
 A stage of the flow is kept while the content of its inputs is unchanged
