@@ -11,7 +11,7 @@ CONFIG   = signoff/pasubio_tf.toml
 include flow.mk
 
 .PHONY: all cases cases-check model-test lint four-state bench early vt-share scan-shift layout-image clock-report \
-        gds-layers gds-layers-bad layout-routed signoff own-checks grid-share-final clean
+        gds-layers gds-layers-bad layout-routed signoff own-checks grid-share-final ir-sections clean
 
 all: place
 
@@ -119,13 +119,20 @@ own-checks:
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory vt-share VT_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory grid-share-final || status=1; \
+	$(MAKE) --no-print-directory ir-sections || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory gds-layers || status=1; \
 	$(MAKE) --no-print-directory gds-layers-bad || status=1; \
 	exit $$status
 
 grid-share-final:
-	GRID_SHARE_DB=$(FINAL_DB) openroad -exit -no_splash scripts/grid_share.tcl
+	set -o pipefail; GRID_SHARE_DB=$(FINAL_DB) openroad -exit -no_splash scripts/grid_share.tcl | tee build/grid_share_final.log
+
+# worst drop of each M7 section from the sign-off's node voltages, at the
+# typical corner's 0.7 V
+ir-sections:
+	$(PYTHON) scripts/ir_sections.py 0.7 build/grid_share_final.log \
+	    $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv
 
 clean:
 	rm -rf build/flow build/signoff build/platform

@@ -46,7 +46,7 @@ configuration of that commit and later.
 | M7 share of the grid | reported | 22.1% per rail over the fit section, 10.8% elsewhere; M6 3.6% per rail | R08 (`make grid-share-final`) |
 | Static IR drop | at most 3% per rail at TT with the workload's power | 3.47% on VDD and 3.46% on VSS at 24.3 mV, worst at (9.72, 95.31) um in the left section (miss); fit section 2.33% | R08 sign-off |
 | DRC, LVS | no error beyond a stock block's | LVS passes; DRC has not finished on the whole block, and its windows that ran hold markers beyond a stock block's (GCUT.AUX.1, M2.A.1, M4.W.5, V1.M2.EN.2) | R08 sign-off |
-| Scan | 16 balanced main chains and one fabric chain | 929 flip-flops in each main chain, 104 in the fabric chain; a pattern passes every chain | R08_SCAN |
+| Scan | 16 balanced main chains and one fabric chain | 929 flip-flops in each main chain, 104 in the fabric chain; a pattern passes every chain of the routed netlist (`scan_shift: pass, 1922 cycles`) | R08 (`make scan-shift`) |
 | Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100% of lines, 99.7% of branches; 29 of 30 and 18 of 20 | bench with coverage and mutants on commit b25e376 |
 
 Figures of each run are in `runs/`, with the run table in
