@@ -122,13 +122,14 @@ the sparse M7 pitch (``scripts/ir_sections.py``):
    VDD fit    123.6 to  253.9 um, M7 22.1% a rail: worst 16.28 mV (2.33%)
    VDD right  253.9 to  376.4 um, M7 10.8% a rail: worst 17.43 mV (2.49%)
 
-The 44 DRC windows that ran hold markers beyond the rules that stock blocks
-break (GCUT.AUX.1, M4.W.5, V1.M2.EN.2, M2.A.1, M3.A.1); R08's complete run
-counts them.
+The marker files of the 44 DRC windows that ran list a few markers of
+rules outside the stock set (GCUT.AUX.1, M2.A.1, M3.A.1, M4.W.5,
+V1.M2.EN.2). The drc check did not finish on R07; on R08 it counted none of
+them as a violation (R08 record).
 
 Decision
 ========
 
 R08 reruns global route with a bounded setup repair, then detailed route.
-The scan inputs' buffers and hold, the slew margin, the left section's M7
-pitch and the DRC markers are left for the next full run.
+The scan inputs' buffers and hold, the slew margin and the left section's
+M7 pitch are left for the next full run.

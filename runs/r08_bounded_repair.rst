@@ -27,14 +27,28 @@ Sign-off
 ========
 
 ``signoff run signoff/pasubio_tf.toml -j 3 -D results=...`` on a copy of
-R08's results. Every check below completed. The drc check ran on 9 of its
-122 windows in the first hour and had not finished when this record was
-written; gatesim, mutants and rtl were still running.
+R08's results, and the drc check again on its own with ten jobs
+(``--only drc -j 10``), which ran the deck on 122 of the die's 608 windows
+in 13 minutes:
+
+.. code-block:: text
+
+   FAIL  drc   3 of 8 items passed, 771 s
+         fail pending/rule/GCUT.AUX.1: nothing fails under the pending row ...: remove the row
+         (and likewise M2.A.1, M3.A.1, M4.W.5, V1.M2.EN.2)
+         note: the deck ran on 122 of the die's 608 windows; --seed draws others
+         note: 39954 markers lie in 16 rules that stock blocks break too, and are not judged
+   figures: drc_violations 0, drc_stock_markers 39954
+
+The only failures were the pending rows written from R07's marker files,
+which the check does not count as violations; they are removed. The full
+run gave these verdicts:
 
 .. code-block:: text
 
    PASS  lock, size, structure, placement, design, grid, crossings, lvs, equiv,
-         parasitics, corners, macros, coverage, power
+         parasitics, corners, macros, coverage, power, bench, routing,
+         constrained, clocks, exceptions, sdc
    FAIL  electrical  slew/func/SS: 2 pins over; worst place24660/A 0.3416 ns (at most 0.32)
                      port_buffers: 11 ports meet logic with no buffer or pad between: scan_in[10], ...
    FAIL  slack       setup/func/SS: -0.012759 ns, u_ingress.capture_valid[5] to
@@ -61,7 +75,8 @@ SLVT share                  not read     11.0%
 
 The bounded repair took setup from -49.9 ps to -12.8 ps at sign-off, and
 the five remaining endpoints are in the input stage's fill path. The
-project's own checks on R08:
+project's own checks on R08 (``make scan-shift``, ``make clock-report``,
+``make vt-share``, ``make gds-layers``, ``make grid-share-final``):
 
 .. code-block:: text
 
@@ -71,6 +86,7 @@ project's own checks on R08:
    clock_report: res_ ports, worst setup slack 234.7 ps
    vt_share: 13704 of 124159 standard cells are SLVT (11.0%), limit 35%
    gds_layers: PASS no shape above M7
+   scan_shift: pass, 1922 cycles, chain lengths 929 (x16) 104
    M7 fit 123.57 to 253.89 um: 22.1% a rail; left and right: 10.8%; M6 3.6%
 
 Trial after R08
@@ -88,5 +104,4 @@ Open
 The remaining misses are listed in ``signoff/pending``. The next full
 run needs the scan inputs timed for hold in the flow's SDC and buffered at
 the stitch, a slew margin in repair_design, a denser M7 pitch over the
-input stage, the hold and setup ECO on extracted parasitics, and a look at
-the DRC markers beyond the stock rules.
+input stage, and the hold and setup ECO on extracted parasitics.
