@@ -38,7 +38,7 @@ eco_extract 5_0_routed
 # fresh session on a routed block has none it can use (RSZ-0074, and a crash
 # in the router's callback on the first cell swap). The signal wires go, the
 # block is routed globally afresh, and the detailed router routes it again
-# below. The extracted parasitics stay on every net that the repair leaves.
+# below.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -58,6 +58,9 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# On R08 the repair saw wire-load estimates here (EST-0027) rather than the
+# extracted parasitics, and the detailed placement below stopped in the
+# global router's callback (signal 11), so the stage is not in use yet.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations 1000 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

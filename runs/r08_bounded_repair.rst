@@ -98,6 +98,31 @@ endpoints under the margin and had inserted 2,573 buffers after 1,740
 iterations, so the trial was stopped and not taken. A margin of 20 ps
 would add about 10,000 buffers for 72 endpoints that miss by at most 9 ps.
 
+ECO trial on R08
+================
+
+``flow/eco.tcl`` on R08's routed database (10 threads). Its own OpenRCX
+extraction gives the sign-off's figures (``worst slack max -12.76``,
+``worst slack min -8.99``). After the signal wires are taken off and the
+block is routed globally afresh, the repair no longer sees those slacks:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 16 endpoints with setup violations.
+   final | ... |   19.028 | ... | u_preest.u_lane_p.partial_low\[24\]$_DFF_P_/D
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+   [INFO RSZ-0046] Found 1071 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1794 hold buffers.
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    5# odb::dbInst::setLocation(int, int)
+    6# dpl::Opendp::updateDbInstLocations()
+
+The repair ran on wire-load estimates for the nets it touched, and the
+following detailed placement stopped in the global router's callback. The
+script is therefore not used, and its next form must keep the extracted
+parasitics through the repair and give the router the changed nets only.
+
 Open
 ====
 
