@@ -60,6 +60,26 @@ run gave these verdicts:
    FAIL  ir          drop/VDD: 3.4721 % (at most 3), 24.3 mV at clkbuf_6_5__f_clk_regs (9.72, 95.31)
                      drop/VSS: 3.4616 % (at most 3), 24.2 mV at clkbuf_6_5__f_clk_regs (9.72, 95.04)
 
+The gate-level runs and the comparison with the RTL finished later:
+
+.. code-block:: text
+
+   PASS  gatesim  24 of 24 items passed, 5860 s
+   FAIL  rtl      5 of 6 items passed, 5758 s
+         fail registers: 581 of 15011 registers' next states differ from the RTL:
+           u_ingress.late_radius[2][0], ... and 576 more
+         note: 121 registers of the RTL have no partner: u_time_fit.path_line[14][11], ...
+         note: 138 registers of the final netlist have no partner: u_ingress.late_radius[1][0], ...
+
+The synthesized netlist names some registers apart from the RTL. The array
+``late_radius [2:5]`` of 12-bit words comes out as ``late_radius[1]`` and
+``late_radius[2]`` of 24 bits each, so the check pairs registers that are
+not the same, and the difference spreads to what they feed (the counters,
+the time-fit lanes). The final netlist equals the synthesized one (equiv)
+and passes every bench run from random and all-ones starts (gatesim), so
+no functional difference has been seen, but the check stands failed and
+is listed in ``signoff/pending``.
+
 =========================== ============ ============
 Figure                      R07          R08
 =========================== ============ ============

@@ -19,10 +19,10 @@ stand in two rows along the top and bottom edges. The same block by unit
 is in `runs/layout.png` (input stage on the left, pre-estimate, transform
 and fit array between the macro rows, time fit and control on the right).
 
-**The block is not signed off.** It is routed to GDS on M1 to M7 and has
-been through the whole sign-off in both modes (`func`, `shift`) at the
-SS, TT and FF corners (runs R07 and R08). The misses are listed with their
-figures in `signoff/pending` and below.
+**The block is not signed off.** It is routed to GDS on M1 to M7, and
+every sign-off check has run on it in both modes (`func`, `shift`) at the
+SS, TT and FF corners (run R08, with the DRC deck in a run of its own).
+The misses are listed with their figures in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ configuration of that commit and later.
 | Hold | every corner and mode | `func`: -9.0 ps at FF on 72 endpoints; `shift`: -48.7 ps at SS from the scan inputs (misses) | R08 sign-off |
 | Throughput | 176.7 million candidates per second | 176.74 per microsecond | bench `test=workload`, R08 sign-off |
 | Latency, input to output flip-flop | at most 64 cycles, fixed | 62 cycles, the same for every result | bench, R08 sign-off |
-| Gate-level simulation | every run on both netlists | R08_GATESIM | R08 sign-off |
+| Gate-level simulation | every run on both netlists | all 12 runs pass on the synthesized and the final netlist from three random starts and all ones (24 of 24 items); the comparison of the final netlist with the RTL fails on register pairing (miss) | R08 sign-off |
 | Standard cells | about 50,000 (estimate); sign-off ceiling 150,000 after synthesis | 113,045 after synthesis, 124,159 routed | R06, R08 |
 | Utilization at start | 50% | 49.5% (52% with repair and hold buffers) | R06, R08 |
 | Outline | width 2.5 times the height | core 375.30 x 150.12 um, die 377.46 x 152.28 um | R06 to R08 |
@@ -64,6 +64,10 @@ cause. In short, from R08:
   port buffer, because the flow's SDC takes them as false paths and the
   stitch joins them after the ports were buffered.
 - Two pins exceed the 320 ps slew limit by up to 21.6 ps.
+- The comparison of the final netlist with the RTL (`rtl`) fails: 581
+  registers differ by the check's pairing, because synthesis names some
+  arrays apart from the RTL. The final netlist equals the synthesized one,
+  and every bench run passes on both.
 - Static IR drop is 3.47% against 3% in the left section, where the input
   stage sits under the sparse M7 pitch.
 - The clock insertion delay is 349 ps at the latest register against the
