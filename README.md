@@ -41,7 +41,7 @@ configuration of that commit and later.
 | Utilization at start | 50% | 49.5% (52% with repair and hold buffers) | R06, R08 |
 | Outline | width 2.5 times the height | core 375.30 x 150.12 um, die 377.46 x 152.28 um | R06 to R08 |
 | Layers | M1 to M7 | no shape above M7 (`make gds-layers`) | R08 |
-| Clock tree | insertion at most 300 ps at SS; port registers within 30 ps of the mean | insertion 320.9 ps mean, 349.3 ps at the latest register (miss); port registers within 21.7 ps of the mean; sign-off `clocks` passes (clock-pin slew, port-register spread) | R08 (`make clock-report`, extracted), R08 sign-off |
+| Clock tree | insertion at most 300 ps at SS; port registers within 30 ps of the mean | insertion 320.9 ps mean, 349.3 ps at the latest register (miss), skew 52.6 ps; port registers within 21.7 ps of the mean; sign-off `clocks` passes (clock-pin slew, port-register spread) | R08 (`make clock-report`, extracted), R08 sign-off |
 | SLVT share | at most 35% of cells | 11.0% | R08 (`make vt-share`) |
 | M7 share of the grid | reported | 22.1% per rail over the fit section, 10.8% elsewhere; M6 3.6% per rail | R08 (`make grid-share-final`) |
 | Static IR drop | at most 3% per rail at TT with the workload's power | 3.47% on VDD and 3.46% on VSS at 24.3 mV, worst at (9.72, 95.31) um in the left section (miss); fit section 2.33% | R08 sign-off |
