@@ -80,6 +80,21 @@ and passes every bench run from random and all-ones starts (gatesim), so
 no functional difference has been seen, but the check stands failed and
 is listed in ``signoff/pending``.
 
+The full run ended with this verdict (the record item asks for
+``runs/signoff.csv``, which a later ``--record`` run wrote):
+
+.. code-block:: text
+
+   PASS  drc      3 of 3 items passed, 6924 s
+   PASS  mutants  2 of 2 items passed, 6997 s
+   PASS  goals    2 of 2 items passed
+   ERROR record   runs/signoff.csv has no row for pasubio_tf: run once with --record, and commit it
+   figures: synth_cells=1.1303e+05 die_area_um2=57480 core_area_um2=56340 cell_area_um2=17053
+            wire_length_um=6.6536e+05 power_mw=123.96 period_ns=0.943
+            setup_slack_ns=-0.012759 hold_slack_ns=-0.048692
+   SIGNOFF FAIL pasubio_tf (not signed off): 24 passed; failed: rtl, ir, slack, electrical, record;
+            not applicable: frozen, antenna, rebuilt, levels, faults
+
 =========================== ============ ============
 Figure                      R07          R08
 =========================== ============ ============
@@ -89,6 +104,7 @@ Hold, func, FF (ps)         -8.3         -9.0
 Hold, shift, SS (ps)        -47.7        -48.7
 Slew pins over the limit    14           2
 Static drop, VDD            3.47%        3.47%
+Power at TT, workload (mW)  not read     124.0
 Standard cells              not read     124,159
 SLVT share                  not read     11.0%
 =========================== ============ ============

@@ -21,7 +21,8 @@ and fit array between the macro rows, time fit and control on the right).
 
 **The block is not signed off.** It is routed to GDS on M1 to M7, and
 every sign-off check has run on it in both modes (`func`, `shift`) at the
-SS, TT and FF corners (run R08, with the DRC deck in a run of its own).
+SS, TT and FF corners (run R08: 24 checks pass; rtl, ir, slack and
+electrical fail).
 The misses are listed with their figures in `signoff/pending` and below.
 
 ## Targets and results
@@ -44,6 +45,7 @@ configuration of that commit and later.
 | Clock tree | insertion at most 300 ps at SS; port registers within 30 ps of the mean | insertion 320.9 ps mean, 349.3 ps at the latest register (miss), skew 52.6 ps; port registers within 21.7 ps of the mean; sign-off `clocks` passes (clock-pin slew, port-register spread) | R08 (`make clock-report`, extracted), R08 sign-off |
 | SLVT share | at most 35% of cells | 11.0% | R08 (`make vt-share`) |
 | M7 share of the grid | reported | 22.1% per rail over the fit section, 10.8% elsewhere; M6 3.6% per rail | R08 (`make grid-share-final`) |
+| Power | reported, TT with the workload | 124.0 mW | R08 sign-off |
 | Static IR drop | at most 3% per rail at TT with the workload's power | 3.47% on VDD and 3.46% on VSS at 24.3 mV, worst at (9.72, 95.31) um in the left section (miss); fit section 2.33% | R08 sign-off |
 | DRC, LVS | no error beyond a stock block's | both pass: no DRC marker beyond the stock rules on 122 of 608 windows (39,954 in stock rules), LVS 7 of 7 | R08 sign-off |
 | Scan | 16 balanced main chains and one fabric chain | 929 flip-flops in each main chain, 104 in the fabric chain; a pattern passes every chain of the routed netlist (`scan_shift: pass, 1922 cycles`) | R08 (`make scan-shift`) |
