@@ -10,7 +10,8 @@ set_wire_rc -clock -layer M5
 # The tree builder puts the SRAM clock pins on a macro tree of their own and
 # clocks them well before the flip-flops that feed them, which costs hold
 # buffers at every SRAM input. The pins leave the clock net here, and
-# cts_post.tcl hangs each one on the nearest leaf of the register tree.
+# cts_post.tcl gives each one a buffer beside it, in parallel with the nearest
+# leaf buffer of the register tree.
 set ::pasubio_sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} { continue }
