@@ -698,16 +698,28 @@ SLVT is limited to 35% of the cells.
 
 The tree of ``clk`` is built from SLVT BUFx12 buffers, with the clock wires
 modelled on M5. The SRAM clock pins are taken off the clock net while the
-tree is built and each is then connected to the nearest leaf of the
-register tree, so that an SRAM is clocked with the flip-flops that feed it
-rather than on a macro tree of its own. The global router keeps the
-clock layers (M4 and up) only for the tree's upper nets: the leaf nets,
-which reach registers, run on the signal layers, mostly M2 and M3, whose
-resistance the M5 model leaves out. On R10 this gave up to 89 ps of slew
-at TT on the leaves of ``hclk``, which spread over up to 46 um, against the
-sign-off's 60 ps. The tree builder treats the 197
-clock gates as a separate group and balances the gated branches against
-the register tree with delay buffers. Timing repair after the tree reads
+tree is built, so that an SRAM is clocked with the flip-flops that feed it
+rather than on a macro tree of its own. After the tree, each SRAM clock pin
+gets a buffer of its own (the tree's cell) beside the pin, driven in
+parallel with the nearest leaf buffer of the register tree. Up to R10 the
+pin was instead connected to the nearest register leaf net, up to 60 um of
+leaf wire behind its buffer, which clocked the macro up to 50 ps after the
+registers of that leaf and cost hold at its inputs.
+
+The global router keeps the clock layers (M4 and up) only for the tree's
+upper nets: the leaf nets, which reach registers, run on the signal layers,
+mostly M2 and M3, whose resistance the M5 model leaves out. A leaf net
+must therefore stay short. The tree builder clusters the sinks of a large
+tree, and its leaf buffers lie within 2 um of the centre of their
+registers; on ``hclk`` (117 registers) it left each leaf buffer at a branch
+point, 34 to 83 um from its registers, which gave up to 89 ps of slew at
+TT at R10 against the sign-off's 60 ps. After the tree, a leaf buffer more
+than 10 um from the centre of its sinks moves to it, and a leaf whose sinks
+span more than 50 um (half perimeter) is split with parallel buffers, so
+that the long wire is the parent net's, on the clock layers.
+
+The tree builder treats the 197 clock gates as a separate group and
+balances the gated branches against the register tree with delay buffers. Timing repair after the tree reads
 the SDC again, so that the port budgets count from the built tree's mean
 arrival.
 
