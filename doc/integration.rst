@@ -20,9 +20,9 @@ The floorplan, clocking and timing budget of the specification ("Pasubio-TF
 time-of-flight track fitter", sections 10 to 12) remain the plan. These
 notes give what the chip has to provide and what the routed block measures.
 Every figure names the run that made it. The figures are those of run
-R10, the release run (RTL of commit de1f14d, routed by the flow of commit
-c6b43f1, then the timing ECO and sign-off of commit 5ca1f51), unless a row
-names another run. Figures that rest on the kit's typical-only SRAM view
+R11, the release run (RTL of commit de1f14d, routed from a clean checkout
+by the flow of commit 7e713b4, with the timing ECO, and signed off again
+with the pending list of commit b016cfe), unless a row names another run. Figures that rest on the kit's typical-only SRAM view
 (timing through a macro, macro power and the drop that follows from it)
 are marked as estimates. The block is not signed off (section 10).
 
@@ -45,8 +45,8 @@ Die                             377.46 x 152.28 um, 57,479.6 um2
 Core                            1.08 to 376.38 um by 1.08 to 151.20 um
 Core area                       375.30 x 150.12 um, 56,340.0 um2
 Margin, die to core             1.08 um on every side
-Layers                          M1 to M7, no shape above M7 (R10)
-Utilization                     50% at placement, 53% routed (R10)
+Layers                          M1 to M7, no shape above M7 (R11)
+Utilization                     50% at placement, 53% routed (R11)
 =============================== =========================================
 
 The outline is fixed. The sign-off holds the die area between 57,470 and
@@ -134,33 +134,34 @@ extracted parasitics.
 ====== ====== ========= ============= ============= ========= ===============================
 Clock  Corner Mean (ps) Earliest (ps) Latest (ps)   Skew (ps) Source
 ====== ====== ========= ============= ============= ========= ===============================
-clk    SS     327.5     300.8         356.9         56.1      R10, ``make clock-report``
-clk    TT     255.3     232.2         277.9         45.7      R10, sign-off
-clk    FF     215.6     194.0         234.7         40.7      R10, sign-off
-hclk   SS     154.7     146.3         164.3         18.1      R10, ``make clock-report``
-hclk   TT     123.7     115.1         134.2         19.1      R10, sign-off
-hclk   FF     107.7     98.8          119.0         20.2      R10, sign-off
+clk    SS     328.8     300.6         351.5         51.0      R11, ``make clock-report``
+clk    TT     256.6     232.0         272.1         40.0      R11, sign-off
+clk    FF     216.8     194.0         230.2         36.2      R11, sign-off
+hclk   SS     165.7     158.0         174.9         16.9      R11, ``make clock-report``
+hclk   TT     131.2     122.1         140.4         18.3      R11, sign-off
+hclk   FF     113.6     103.2         122.9         19.7      R11, sign-off
 ====== ====== ========= ============= ============= ========= ===============================
 
 The port budgets count from the mean arrival at the block's port
 registers. The chip's tree must therefore deliver ``clk`` to the block's
 pin earlier than to the port registers of the pattern matcher and the
-duplicate remover by the block's mean insertion delay, 327.5 ps at SS
-(R10). The same holds for ``hclk`` against the fabric's registers, at
-154.7 ps (R10). The chip's tree will not scale across corners exactly as
+duplicate remover by the block's mean insertion delay, 328.8 ps at SS
+(R11). The same holds for ``hclk`` against the fabric's registers, at
+165.7 ps (R11). The chip's tree will not scale across corners exactly as
 the block's does, and the difference at FF comes out of the hold margins
 of section 4.2. The latest register misses the specification's target of
 300 ps, because the gated branches are balanced against the register tree
 with delay buffers (specification, sections 12.1 and 12.3). The tree of
-``hclk`` is 62 ps longer than in R08 (92.0 ps mean at SS): its leaf nets
-run on M2 and M3 over up to 46 um (section 10).
+``hclk`` is 74 ps longer than in R08 (92.0 ps mean at SS): since R11 its
+leaf buffers sit at their registers, so that the leaf nets are short, and
+the longer wires are the upper nets' (specification, section 12.3).
 
-The 530 port registers of ``clk`` receive the clock within 12.1 ps of the
-mean and the 85 of ``hclk`` within 9.6 ps (R10), against 30 ps. The sign-off
+The 530 port registers of ``clk`` receive the clock within 10.5 ps of the
+mean and the 85 of ``hclk`` within 8.7 ps (R11), against 30 ps. The sign-off
 takes each clock pin as driven by a ``BUFx4_ASAP7_75t_L``, and the chip's
 driver must be at least as strong. The slew at the register clock pins
-then reaches 89.0 ps at TT on the leaves of ``hclk``, against the
-sign-off's limit of 60 ps (R10 sign-off, open).
+then stays within the sign-off's limit of 60 ps at TT (R11 sign-off; R10
+reached 89.0 ps on the leaves of ``hclk``).
 
 4.2 Port budgets
 ----------------
@@ -168,15 +169,15 @@ sign-off's limit of 60 ps (R10 sign-off, open).
 The budget of each port group is listed in the table below. Delays count
 from the mean clock arrival at the block's port registers, every input is
 taken as driven by a ``BUFx4_ASAP7_75t_L``, and the slacks are those of the
-worst port path at SS with 28 ps of setup uncertainty and 5% derates (R10,
+worst port path at SS with 28 ps of setup uncertainty and 5% derates (R11,
 ``make clock-report``).
 
 ======================== ===== ====== ================ ============ ====== ==========================
-Ports                    Clock Dir    Max, min (ps)    Load (fF)    Mode   Setup slack, R10 (ps)
+Ports                    Clock Dir    Max, min (ps)    Load (fF)    Mode   Setup slack, R11 (ps)
 ======================== ===== ====== ================ ============ ====== ==========================
-``hit_``                 clk   in     380, 0                        both   223.6
-``res_``                 clk   out    425, 0           4            both   249.7
-``ahb_``                 hclk  in     1,800, 0                      both   1,782.5 (all ``ahb_``)
+``hit_``                 clk   in     380, 0                        both   239.4
+``res_``                 clk   out    425, 0           4            both   254.0
+``ahb_``                 hclk  in     1,800, 0                      both   1,761.1 (all ``ahb_``)
 ``ahb_``                 hclk  out    1,800, 0         10           both
 ``hresetn``              hclk  in     1,800, 0                      func
 ``scan_in[0:15]``        clk   in     1,800, 0                      shift
@@ -325,18 +326,18 @@ The sign-off feeds each rail at every strap end at the full supply and
 measures the block's own static drop at TT (0.7 V) with the workload's
 power, against 3%. The chip's grid up to the strap ends adds its own drop,
 so the chip's share of each rail's 3% is what the block leaves. The worst
-drop of each M7 section of R10 is listed in the table below (R10 sign-off
+drop of each M7 section of R11 is listed in the table below (R11 sign-off
 and ``make ir-sections``, estimate).
 
 =============== ====== ================ ================ ==========================
 Section         Rail   Worst drop       Place (um)       Left to the chip
 =============== ====== ================ ================ ==========================
-Left            VDD    15.93 mV, 2.28%  (3.08, 85.05)    0.72%
-Left            VSS    15.73 mV, 2.25%  (3.08, 84.78)    0.75%
-Fit             VDD    14.45 mV, 2.06%  (170.15, 106.11) 0.94%
-Fit             VSS    14.76 mV, 2.11%  (170.15, 106.38) 0.89%
+Left            VDD    16.12 mV, 2.30%  (4.05, 89.91)    0.70%
+Left            VSS    15.93 mV, 2.28%  (3.08, 84.78)    0.72%
+Fit             VDD    14.47 mV, 2.07%  (170.15, 106.11) 0.93%
+Fit             VSS    14.78 mV, 2.11%  (170.15, 106.38) 0.89%
 Right           VDD    17.22 mV, 2.46%  (372.55, 79.65)  0.54%
-Right           VSS    17.70 mV, 2.53%  (372.55, 79.38)  0.47%
+Right           VSS    17.71 mV, 2.53%  (372.55, 79.38)  0.47%
 =============== ====== ================ ================ ==========================
 
 The block leaves the chip at least 0.47% of each rail's 3%, least in the
@@ -388,8 +389,9 @@ workload (2.85 mW internal and 0.13 mW leakage). The IR figure adds the
 specification's 2.0, 1.2 and 3.0 mW for the three macro types. The kit
 ships the macros with a typical timing view only, which every corner uses
 with a 10% derate early and late, so setup and hold through a macro are
-estimates. No port path passes through a macro. The worst setup path of
-R10 does not; its two hold misses end at a fit macro's address pins.
+estimates. No port path passes through a macro. Since R11 each macro's clock pin
+has a tree buffer of its own beside it; R10's two hold misses at a fit
+macro's address pins are closed (hold +2.7 ps at FF on R11).
 
 9 Views
 =======
@@ -420,32 +422,30 @@ corners missed hold in ``shift`` by 1.6 to 3.3 ps on R08.
 The Liberty model is written for the ``func`` mode with every port
 undriven, so that the chip's own drivers are not counted twice. It carries
 no derate, which the chip applies itself. Its clock-to-output has one value
-for both edges of the range: on R10 it reads up to 10.4 ps later than flat
-timing for setup and up to 27.7 ps later for hold at SS (15.6 ps at FF),
+for both edges of the range: on R11 it reads up to 10.4 ps later than flat
+timing for setup and up to 27.6 ps later for hold at SS (15.5 ps at FF),
 so hold at the chip's receivers must be judged with flat timing or with
 that margin. Each view is read back once by ``make views``: the netlist
 with the SPEF and SDC in OpenSTA gave the sign-off's slack in both modes at
-every corner within 0.01 ps on R10 (``runs/r10_release_build.rst``).
+every corner within 0.01 ps on R11 (``runs/r11_release_build.rst``).
 
 10 Open items
 =============
 
-The block is not signed off. The misses of R10 stand in ``signoff/pending``
+The block is not signed off. The misses of R11 stand in ``signoff/pending``
 and are listed in the table below with what they mean for the chip.
 
 =============================== ================================= ==========================================
-Item                            R10                               For the chip
+Item                            R11                               For the chip
 =============================== ================================= ==========================================
-Hold, ``func`` and ``shift``,   -3.3 ps on 2 endpoints, the       internal; an estimate, since the path
-FF                              fit array's address register to   ends at a macro with a typical-only view
-                                a fit macro's address pins
-Clock-pin slew, TT              89.0 ps against 60 ps on 58       internal; the chip's driver of ``hclk``
-                                pins, most on ``hclk`` leaves     does not change it
-Clock insertion                 356.9 ps at the latest register,  the chip's tree balances against the
-                                327.5 ps mean, against 300 ps     measured figure (section 4.1)
+Slew at SS                      338.5 ps against 320 ps on 2      internal; the two loads of one net along
+                                pins of one net                   the bottom row switch slowly, within the
+                                                                  timing that sign-off reports (setup met)
+Clock insertion                 351.5 ps at the latest register,  the chip's tree balances against the
+                                328.8 ps mean, against 300 ps     measured figure (section 4.1)
 =============================== ================================= ==========================================
 
-Setup is met at SS with +6.0 ps after the timing ECO, which swapped 17 cells
-to their SLVT flavour on the routed wires. The hold misses wait for an ECO
-round that can add buffers and route them, and the clock-pin slew for a
-tree whose ``hclk`` leaves span less, or a split of those leaves.
+Setup is met at SS with +5.8 ps after the timing ECO, which swapped 21 cells
+to their SLVT flavour on the routed wires, and hold at FF with +2.7 ps. The
+slew miss waits for an ECO round that can resize a cell or add a buffer and
+route it, which does not finish yet (``runs/r11_release_build.rst``).

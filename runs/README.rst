@@ -117,3 +117,12 @@ column counts the detailed router's markers.
      - 0
      - 0
      - 29,817 (design area)
+   * - R11
+     - SRAM clock pins on buffers beside them, ``hclk`` leaf buffers at their registers; release build from a clean checkout
+     - routed, ECO, full sign-off (open: slew on one net)
+     - +5.8 (-15.6 before the ECO)
+     - 0.00
+     - +2.7
+     - 0
+     - 0
+     - 29,796 (design area)

@@ -11,9 +11,9 @@ fixed latency of 62 cycles. It is one flat block on ASAP7 with the metal
 stack cut to M1 to M7, with 19 SRAM macros and a 32-bit AHB-Lite control
 port.
 
-![routed block of R10: M7 straps blue, M6 red, M5 green, M4 orange, M3 violet, M2 grey](runs/layout_routed.png)
+![routed block of R11: M7 straps blue, M6 red, M5 green, M4 orange, M3 violet, M2 grey](runs/layout_routed.png)
 
-The picture shows the routed layers of run R10's GDS after the timing ECO.
+The picture shows the routed layers of run R11's GDS after the timing ECO.
 The M7 straps are twice as dense over the input, calibration and fit
 sections (the left two thirds) as over the time fit and control section on
 the right. The SRAM macros stand along the top and bottom edges: the
@@ -24,77 +24,78 @@ rows, time fit and control on the right).
 
 **The block is not signed off.** It is routed to GDS on M1 to M7, and
 every sign-off check has run on it in both modes (`func`, `shift`) at the
-SS, TT and FF corners. Run R10 ends `SIGNOFF OPEN`: 26 checks pass, and
-two stay open with their rows in `signoff/pending`: hold at FF misses by
-3.3 ps on two macro address pins, and the clock-pin slew at TT reaches
-89.0 ps against 60 ps on 58 pins, most of them on the leaves of `hclk`.
+SS, TT and FF corners. Run R11 ends `SIGNOFF OPEN pasubio_tf (not signed off): 27 passed; open: electrical`: setup, hold and
+the clock-pin slew are met, and one check stays open with its rows in
+`signoff/pending`: the slew limit of 320 ps is exceeded at SS on two pins
+of one long net (338.5 ps).
 
 ## Targets and results
 
-The RTL is frozen at commit de1f14d (latency 62 cycles). R10 was built by
-`make final` from an empty build folder with the flow of commit c6b43f1,
-and `make signoff` on that folder then ran the timing ECO, the sign-off
-command, the project's own checks and the views with the flow and
-configuration of commit 5ca1f51. Figures marked (estimate) rest on the
-kit's typical-only SRAM view, which gives the macros' power and the timing
-through a macro.
+The RTL is frozen at commit de1f14d (latency 62 cycles). R11 was built by
+one `make signoff` from a clean checkout of commit 7e713b4 (an empty build
+folder): the flow to GDS, the timing ECO, the sign-off command, the
+project's own checks and the views. The sign-off was then run again by
+`make signoff` on the same build folder at commit b016cfe, whose flow is
+the same and whose pending list follows R11 (section "Release 1.0").
+Figures marked (estimate) rest on the kit's typical-only SRAM view, which
+gives the macros' power and the timing through a macro.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Main clock | 943 ps at SS, setup uncertainty 28 ps, 5% derates | +6.0 ps worst slack in `func` at SS, after 17 flavour swaps by the ECO (-24.6 ps on 6 endpoints before it) | R10 sign-off | 5ca1f51 |
-| Hold | every corner and mode | -3.3 ps at FF on 2 endpoints in `func` and `shift`, `u_fit_array.fit_address[1]` to a fit macro's address pins (miss, estimate: the path ends at a macro); every other corner and mode passes | R10 sign-off | 5ca1f51 |
-| Slew, capacitance | at most 320 ps; every port buffered | passes (`electrical`, 13 of 13) | R10 sign-off | 5ca1f51 |
-| Clock-pin slew | at most 60 ps at TT | 89.0 ps on `hclk` leaves, 58 of 14,974 pins over (miss) | R10 sign-off | 5ca1f51 |
-| Throughput | 176.7 million candidates per second | 176.74 per microsecond | bench `test=workload`, R10 sign-off | 5ca1f51 |
-| Latency, input to output flip-flop | at most 64 cycles, fixed | 62 cycles, the same for every result | bench, R10 sign-off | 5ca1f51 |
-| Gate-level simulation | every run on both netlists | all 12 runs pass on the synthesized and the final netlist from three random starts and all ones (24 of 24) | R10 sign-off | 5ca1f51 |
-| RTL against the final netlist | every register | passes (`rtl`, 7 of 7); 1,765 of 46,838 compare points, multiplier partial products, rest on 20,000 random cycles rather than a proof | R10 sign-off | 5ca1f51 |
-| Standard cells | about 50,000 (estimate); sign-off ceiling 150,000 after synthesis | 113,387 after synthesis (113,368 by the sign-off's count), 130,057 routed | R10 | c6b43f1 |
-| Utilization at start | 50% | 50% at placement, 53% routed with repair and hold buffers | R10 | c6b43f1 |
-| Outline | width 2.5 times the height; die 57,470 to 57,490 um2 | core 375.30 x 150.12 um, die 377.46 x 152.28 um (57,480 um2) | R10 sign-off | 5ca1f51 |
-| Layers | M1 to M7 | no shape above M7 (`make gds-layers`) | R10 | 5ca1f51 |
-| Clock tree | insertion at most 300 ps at SS; port registers within 30 ps of the mean | insertion 327.5 ps mean, 356.9 ps at the latest register (miss; best 349.3 ps at R08), skew 56.1 ps; port registers within 12.1 ps of the mean | R10 (`make clock-report`, extracted) | 5ca1f51 |
-| SLVT share | at most 35% of cells | 10.2% | R10 (`make vt-share`) | 5ca1f51 |
-| M7 share of the grid | reported | 22.1% per rail over the left and fit sections, 10.8% over the right; M6 3.6% per rail | R10 (`make grid-share-final`) | 5ca1f51 |
-| Power | reported, TT with the workload | 124.1 mW (estimate: the macros' share rests on their typical-only view) | R10 sign-off | 5ca1f51 |
-| Static IR drop | at most 3% per rail at TT with the workload's power | 2.46% on VDD, 2.53% on VSS, worst in the right section; left section 2.28%, fit section 2.11% (estimate) | R10 sign-off, `make ir-sections` | 5ca1f51 |
-| DRC, LVS | no error beyond a stock block's | both pass: no marker beyond the stock rules on 122 of 608 windows (41,349 in stock rules), LVS 7 of 7 | R10 sign-off | 5ca1f51 |
-| Scan | 16 balanced main chains and one fabric chain | chains of 928 and 929 flip-flops and the fabric chain of 104; a pattern passes every chain of the final netlist | R10 (`make scan-shift`) | 5ca1f51 |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | coverage passes, with one branch not reached (the test-mode bypass of `tf_reset_sync`); 29 of 30 and 18 of 20 mutants caught | bench with coverage and mutants; R10 sign-off | 5ca1f51 |
+| Main clock | 943 ps at SS, setup uncertainty 28 ps, 5% derates | +5.8 ps worst slack in `func` at SS, after 21 flavour swaps by the ECO (-15.6 ps on 10 endpoints before it) | R11 sign-off | 7e713b4 |
+| Hold | every corner and mode | +2.7 ps at FF in `func` and `shift` (estimate where a path ends at a macro); R10 missed by 3.3 ps | R11 sign-off | 7e713b4 |
+| Slew, capacitance | at most 320 ps; every port buffered | 338.5 ps at SS on 2 pins of one net, a BUFx5 driving 192 um along the bottom row (miss); capacitance and port buffers pass | R11 sign-off | 7e713b4 |
+| Clock-pin slew | at most 60 ps at TT | passes (R10: 89.0 ps on `hclk` leaves) | R11 sign-off | 7e713b4 |
+| Throughput | 176.7 million candidates per second | 176.74 per microsecond | bench `test=workload`, R11 sign-off | 7e713b4 |
+| Latency, input to output flip-flop | at most 64 cycles, fixed | 62 cycles, the same for every result | bench, R11 sign-off | 7e713b4 |
+| Gate-level simulation | every run on both netlists | all 12 runs pass on the synthesized and the final netlist from three random starts and all ones (24 of 24) | R11 sign-off | 7e713b4 |
+| RTL against the final netlist | every register | passes (`rtl`, 7 of 7); 1,764 of 46,838 compare points, multiplier partial products, rest on 20,000 random cycles rather than a proof | R11 sign-off | 7e713b4 |
+| Standard cells | about 50,000 (estimate); sign-off ceiling 150,000 after synthesis | 113,387 after synthesis (113,368 by the sign-off's count), 129,697 routed | R11 | 7e713b4 |
+| Utilization at start | 50% | 50% at placement, 53% routed with repair and hold buffers | R11 | 7e713b4 |
+| Outline | width 2.5 times the height; die 57,470 to 57,490 um2 | core 375.30 x 150.12 um, die 377.46 x 152.28 um (57,480 um2) | R11 sign-off | 7e713b4 |
+| Layers | M1 to M7 | no shape above M7 (`make gds-layers`) | R11 | 7e713b4 |
+| Clock tree | insertion at most 300 ps at SS; port registers within 30 ps of the mean | insertion 328.8 ps mean, 351.5 ps at the latest register (miss; best 349.3 ps at R08), skew 51.0 ps; port registers within 10.5 ps of the mean | R11 (`make clock-report`, extracted) | 7e713b4 |
+| SLVT share | at most 35% of cells | 10.4% | R11 (`make vt-share`) | 7e713b4 |
+| M7 share of the grid | reported | 22.1% per rail over the left and fit sections, 10.8% over the right; M6 3.6% per rail | R11 (`make grid-share-final`) | 7e713b4 |
+| Power | reported, TT with the workload | 124.5 mW (estimate: the macros' share rests on their typical-only view) | R11 sign-off | 7e713b4 |
+| Static IR drop | at most 3% per rail at TT with the workload's power | 2.46% on VDD, 2.53% on VSS, worst in the right section; left section 2.30%, fit section 2.11% (estimate) | R11 sign-off, `make ir-sections` | 7e713b4 |
+| DRC, LVS | no error beyond a stock block's | both pass: no marker beyond the stock rules on 122 of 608 windows (41,276 in stock rules), LVS 7 of 7 | R11 sign-off | 7e713b4 |
+| Scan | 16 balanced main chains and one fabric chain | chains of 928 and 929 flip-flops and the fabric chain of 104; a pattern passes every chain of the final netlist | R11 (`make scan-shift`) | 7e713b4 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | coverage passes, with one branch not reached (the test-mode bypass of `tf_reset_sync`); 29 of 30 and 18 of 20 mutants caught | bench with coverage and mutants; R11 sign-off | 7e713b4 |
 
-Each run has a record in `runs/`, next to the run table: R10's in
-`runs/r10_release_build.rst`, its worst paths in `runs/r10_worst_paths.rst`,
+Each run has a record in `runs/`, next to the run table: R11's in
+`runs/r11_release_build.rst`, its worst paths in `runs/r11_worst_paths.rst`,
 and its figures in `runs/signoff.csv`, written by the sign-off's `--record`.
 
 ## Closed and open
 
-Closed since R08: the scan inputs' hold and port buffers (the flow now
-times the scan ports and buffers each `scan_in`), the slew limit (repair
-keeps a 10% margin), the static drop (2.56 um M7 pitch over the left
-section), the comparison of the final netlist with the RTL (arrays mapped
-to registers by element), and setup (the ECO's flavour swaps, from -24.6 to
-+6.0 ps).
+Closed by R11: hold (each SRAM clock pin now has a tree buffer of its own
+beside it, in parallel with the nearest register leaf buffer, where it used
+to hang up to 60 um of leaf wire behind it), and the clock-pin slew (leaf
+buffers of `hclk`, which the tree builder had left 34 to 83 um from their
+registers, now sit at them, and wide leaves are split). Closed since R08:
+the scan inputs' hold and port buffers, the static drop (2.56 um M7 pitch
+over the left section), the comparison of the final netlist with the RTL
+(arrays mapped to registers by element), and setup (the ECO's flavour
+swaps, from -15.6 to +5.8 ps on R11).
 
 Open, each with its row in `signoff/pending`:
 
-- Hold at FF misses by 3.3 ps on two address pins of the fit macro
-  `u_fit[0].u_row[0]`. The macro's clock pin hangs 43 ps of wire behind its
-  leaf buffer. The flow's hold margin after global route went from 10 to
-  15 ps (R08 to R09), and the timing ECO's round with new cells and routing,
-  which would add the hold buffers, stops in detailed routing (three
-  attempts on R10: DRT-1231 on untouched nets and 1,490 to 3,797
-  violations), so the ECO swaps flavours only (`ECO_ROUTE = 0`).
-- The clock-pin slew at TT reaches 89.0 ps against 60 ps on the leaves of
-  `hclk`. The global router routes clock nets that reach registers on the
-  signal layers (M2, M3) whatever the clock layers are set to (tried on
-  R10), while the tree was sized for M5 wires. The fix is at the tree:
-  smaller leaf clusters for `hclk`, or a split of those leaves in the ECO.
-  R08 passed this check; one attempt so far.
-- The clock insertion delay is 356.9 ps at the latest register against
-  the 300 ps target (`make clock-report`), best 349.3 ps at R08. Four other
+- The slew limit (320 ps) is exceeded at SS on two loads of `net25622`
+  (338.5 ps), which a BUFx5 drives over 192 um along the bottom row. Global
+  route's repair kept the net within its 10% margin by its estimate; the
+  extraction reads 17% more. A flavour swap of the driver, which would keep
+  the wires, reads 328.1 ps; a BUFx10 reads 305.7 ps but needs the ECO round
+  with placement and routing (`ECO_ROUTE = 1`), which does not finish: the
+  detailed router finds 1,225 M1 and M2 spacing violations when it is
+  merely run again on an unchanged routed database (R10), and stops on
+  DRT-1231. R08 missed this limit on other nets (341.6 ps); the 10% margin
+  of R09 closed those.
+- The clock insertion delay is 351.5 ps at the latest register against the
+  300 ps target (`make clock-report`), best 349.3 ps at R08. Four other
   trees did not bring it under 300 ps; the specification's derivation is
   corrected with their figures (sections 12.1 and 12.3).
-- The `rtl` check proves all but 1,765 of 46,838 compare points, which it
+- The `rtl` check proves all but 1,764 of 46,838 compare points, which it
   samples over 20,000 random cycles.
 - The cell count is about twice the plan's estimate (specification,
   section 13), inside the sign-off ceiling.
@@ -108,32 +109,36 @@ Open, each with its row in `signoff/pending`:
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section; its design, flow and
-sign-off configuration are those of commit 5ca1f51. Its run is R10: `make final` from an
-empty build folder (91 minutes), then `make signoff` on that build folder,
-which ran the timing ECO, `signoff run signoff/pasubio_tf.toml --record`,
-the project's own checks and the views. The two steps ran with the flow of
-commits c6b43f1 and 5ca1f51; between them only the ECO stage, the
-`make signoff` target, `signoff/pending` and documents changed, so the
-release run was not one `make signoff` from an empty build folder.
+Release 1.0 is the commit that adds this section. Its design and flow are
+those of commit 7e713b4, and its sign-off configuration and pending list
+those of commit b016cfe. Its run is R11:
 
-Verdict: `SIGNOFF OPEN pasubio_tf (not signed off): 26 passed; open: slack,
-clocks`. **The block is not signed off**, so `--release` was not run. The
-misses, with their best figures, causes and attempts, are listed above
-under "Closed and open" and in `signoff/pending`:
+1. `make signoff` from a clean checkout of commit 7e713b4 with an empty
+   build folder (219 minutes): flow to GDS, timing ECO, `signoff run
+   signoff/pasubio_tf.toml --record`, the project's own checks and the
+   views. Verdict: `SIGNOFF FAIL pasubio_tf (not signed off): 24 passed;
+   failed: slack, clocks, electrical`. Slack and clocks failed only because
+   their pending rows from R10 had nothing left failing under them; the
+   lock was not compared, since that checkout had no lock beside it.
+2. The pending list updated to R11 (commit b016cfe), then `make signoff`
+   on the same build folder in the project's checkout: every stage and the
+   ECO were found up to date, and the sign-off, own checks and views ran
+   again. Verdict: `SIGNOFF OPEN pasubio_tf (not signed off): 27 passed; open: electrical`.
+
+**The block is not signed off**, so `--release` was not run. The misses,
+with their best figures, causes and attempts:
 
 | Item | Best figure | Cause | Attempts |
 |---|---|---|---|
-| `slack:hold/func/FF`, `hold/shift/FF` | -3.3 ps, 2 endpoints (R10) | a fit macro's clock pin 43 ps behind its leaf; no hold buffer can be added after routing yet | hold margin 10 ps (R08), 15 ps (R09, R10); the ECO with new cells and routing (R10, three router attempts) |
-| `clocks:slew/func/TT`, `slew/shift/TT` | 89.0 ps against 60 ps, 58 pins (R10) | `hclk` leaves routed on M2 and M3 | clock routing layers in global route (R10, no effect) |
-| `project:clock_insertion` | 349.3 ps at the latest register (R08) | gated branches padded to the register tree | four other trees (R08, R09 placements) |
+| `electrical:slew/func/SS`, `slew/shift/SS` | 338.5 ps against 320 ps, 2 pins of one net (R11) | a BUFx5 driving 192 um along the bottom row; the extraction reads 17% over global route's estimate | slew margin 10% after the tree and global route (R09 to R11, closed R08's nets); driver flavour swap (R11 probe, 328.1 ps); ECO round with a larger cell or a buffer (stops in detailed routing, R10 and R11 probe) |
+| `project:clock_insertion` | 349.3 ps at the latest register (R08); 351.5 ps (R11) | gated branches padded to the register tree | four other trees (R08, R09 placements) |
 
 The run built every hand-off view into `build/views` (GDS, the netlist with
 and without physical cells, the LEF abstract, the Liberty model at SS, TT
 and FF, SPEF at each corner and the SDC of each mode at each corner), and
 each read-back passed: OpenSTA on the netlist, SPEF and SDC gave the
 sign-off's worst slack in both modes at every corner within 0.01 ps. The
-figures are in `runs/r10_release_build.rst`.
+figures are in `runs/r11_release_build.rst`.
 
 ## Views and commands
 
@@ -194,7 +199,9 @@ took the compile of the bench model from 441 s to 49 s).
 The same run took 1,142 s on commit 5ca1f51 (the views were being built
 beside it) and 1,176 s on commit f9da347 (bench 782 s, flow lane 1,174 s),
 on another machine of the same kind. Why the bench and the flow lane took
-longer there than in the table has not been traced.
+longer there than in the table has not been traced. On commit 4ab32b1 it took 1,242 s
+(bench 809 s, flow lane 1,240 s), beside R11's timing ECO and sign-off on
+the same machine.
 
 ## Tools
 
