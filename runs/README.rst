@@ -126,3 +126,12 @@ column counts the detailed router's markers.
      - 0
      - 0
      - 29,796 (design area)
+   * - R11 probe
+     - detailed router's check (``drt::check_drc``) on the stored routed database, ``runs/r11_drt_roundtrip.rst``
+     - check only, no routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 451 (route stage ended with 0)
+     - n/a

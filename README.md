@@ -89,7 +89,10 @@ Open, each with its row in `signoff/pending`:
   with placement and routing (`ECO_ROUTE = 1`), which does not finish: the
   detailed router finds 1,225 M1 and M2 spacing violations when it is
   merely run again on an unchanged routed database (R10), and stops on
-  DRT-1231. R08 missed this limit on other nets (341.6 ps); the 10% margin
+  DRT-1231. The router's own check (`drt::check_drc`) finds 451 markers on
+  R11's stored wires, which the route stage had ended with 0 violations:
+  the wires change in the round trip through the database
+  (`runs/r11_drt_roundtrip.rst`). R08 missed this limit on other nets (341.6 ps); the 10% margin
   of R09 closed those.
 - The clock insertion delay is 351.5 ps at the latest register against the
   300 ps target (`make clock-report`), best 349.3 ps at R08. Four other
@@ -130,7 +133,7 @@ with their best figures, causes and attempts:
 
 | Item | Best figure | Cause | Attempts |
 |---|---|---|---|
-| `electrical:slew/func/SS`, `slew/shift/SS` | 338.5 ps against 320 ps, 2 pins of one net (R11) | a BUFx5 driving 192 um along the bottom row; the extraction reads 17% over global route's estimate | slew margin 10% after the tree and global route (R09 to R11, closed R08's nets); driver flavour swap (R11 probe, 328.1 ps); ECO round with a larger cell or a buffer (stops in detailed routing, R10 and R11 probe) |
+| `electrical:slew/func/SS`, `slew/shift/SS` | 338.5 ps against 320 ps, 2 pins of one net (R11) | a BUFx5 driving 192 um along the bottom row; the extraction reads 17% over global route's estimate | slew margin 10% after the tree and global route (R09 to R11, closed R08's nets); driver flavour swap (R11 probe, 328.1 ps); ECO round with a larger cell or a buffer (stops in detailed routing, R10 and R11 probe; the router's own check finds 451 markers on the stored wires that it had ended clean, `runs/r11_drt_roundtrip.rst`) |
 | `project:clock_insertion` | 349.3 ps at the latest register (R08); 351.5 ps (R11) | gated branches padded to the register tree | four other trees (R08, R09 placements) |
 
 The run built every hand-off view into `build/views` (GDS, the netlist with
