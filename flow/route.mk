@@ -20,3 +20,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/grt_pre.tcl
 # to 9.0 ps. 20 ps put about 11,800 endpoints, most of them shift paths, in
 # reach of the repair. The timing ECO on the routed block takes the rest.
 export GRT_HOLD_MARGIN = 15
+
+# Slew margin of the design repair after global route, in percent of the
+# limit (grt_pre.tcl). R11's net25622 read 17% more slew extracted than
+# this stage estimated, and the tree stage's 10% let it through at 338.5 ps
+# against 320 ps; 20% leaves room for that gap.
+export GRT_SLEW_MARGIN = 20
