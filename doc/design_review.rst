@@ -63,12 +63,12 @@ that covers it. Bench runs are named as ``signoff`` names them
      - The planned M7 share cannot hold the static drop over the fit section
      - serious
      - The drop is shared 2.4% vertical and 0.6% below, and the M7 pitch follows the load map
-     - sign-off ``ir`` on R07 and R08: misses, 3.47% on VDD in the left section (input stage) at the 5.12 um pitch; on R10, with 2.56 um over the left section as well: passes, 2.46% on VDD and 2.53% on VSS, worst in the right section, left section 2.28% (``make ir-sections``)
+     - sign-off ``ir`` on R07 and R08: misses, 3.47% on VDD in the left section (input stage) at the 5.12 um pitch; on R10, with 2.56 um over the left section as well: passes, 2.46% on VDD and 2.53% on VSS, worst in the right section, left section 2.28% (``make ir-sections``); R12: 2.46% on VDD and 2.53% on VSS, left section 2.30% (``make ir-sections``, ``runs/r12_release_build.rst``)
    * - R9
      - The output budget leaves out the clock insertion delay
      - serious
      - Port delays count from the mean arrival, and the tree targets at most 300 ps of insertion
-     - ``make clock-report`` after the tree of R07: port registers within 17.1 ps of the mean, ``res_`` slack +212 ps; insertion 346 ps mean, over the aim; sign-off ``clocks`` passes on R07 and R08. Four other trees on R08's and R09's placements did not bring the latest register under 300 ps (``runs/r09_scan_timing_and_tree.rst``); the derivation is corrected in the specification (sections 12.1 and 12.3) and the miss is open in signoff/pending; R11: 351.5 ps at the latest register, port registers within 10.5 ps, sign-off ``clocks`` passes
+     - ``make clock-report`` after the tree of R07: port registers within 17.1 ps of the mean, ``res_`` slack +212 ps; insertion 346 ps mean, over the aim; sign-off ``clocks`` passes on R07 and R08. Four other trees on R08's and R09's placements did not bring the latest register under 300 ps (``runs/r09_scan_timing_and_tree.rst``); the derivation is corrected in the specification (sections 12.1 and 12.3) and the miss is open in signoff/pending; R11: 351.5 ps at the latest register, port registers within 10.5 ps, sign-off ``clocks`` passes; R12: 350.7 ps at the latest register, port registers within 10.9 ps, sign-off ``clocks`` passes (``runs/r12_release_build.rst``)
    * - R10
      - Seventeen chains cannot be balanced to 5% across two domains
      - serious
@@ -88,7 +88,7 @@ that covers it. Bench runs are named as ``signoff`` names them
      - The size table leaves out SRAM hold buffers and undercounts the velocity table
      - minor
      - Rows added to the size table
-     - R07 and R08 after hold repair: 8,183 hold buffers after the tree and about 940 more after global route; R09 and R10, with the scan ports timed: 5,990 after the tree and 4,700 more after global route at a 15 ps margin; R11, with each SRAM clock pin on a buffer of its own: 9,167 after the tree (the same area, +2.3%) and 4,639 after global route, hold +2.7 ps at FF (``runs/r11_release_build.rst``); size table of the specification
+     - R07 and R08 after hold repair: 8,183 hold buffers after the tree and about 940 more after global route; R09 and R10, with the scan ports timed: 5,990 after the tree and 4,700 more after global route at a 15 ps margin; R11, with each SRAM clock pin on a buffer of its own: 9,167 after the tree (the same area, +2.3%) and 4,639 after global route, hold +2.7 ps at FF (``runs/r11_release_build.rst``); R12, with a 20% slew margin at global route: 9,167 after the tree and 4,525 after global route, hold +2.2 ps at FF (``runs/r12_release_build.rst``); size table of the specification
    * - R14
      - Ties in the time fit and the selector are undefined
      - minor

@@ -20,11 +20,12 @@ The floorplan, clocking and timing budget of the specification ("Pasubio-TF
 time-of-flight track fitter", sections 10 to 12) remain the plan. These
 notes give what the chip has to provide and what the routed block measures.
 Every figure names the run that made it. The figures are those of run
-R11, the release run (RTL of commit de1f14d, routed from a clean checkout
-by the flow of commit 7e713b4, with the timing ECO, and signed off again
-with the pending list of commit b016cfe), unless a row names another run. Figures that rest on the kit's typical-only SRAM view
+R12, the release run (RTL of commit de1f14d, routed from an empty build
+folder by the flow of commit 6e972ff, with the timing ECO, and signed off
+again with the pending list of commit d17b228), unless a row names another run. Figures that rest on the kit's typical-only SRAM view
 (timing through a macro, macro power and the drop that follows from it)
-are marked as estimates. The block is not signed off (section 10).
+are marked as estimates. The block is signed off (SIGNOFF PASS, R12); the
+open item of the project is in section 10.
 
 2 Outline
 =========
@@ -45,8 +46,8 @@ Die                             377.46 x 152.28 um, 57,479.6 um2
 Core                            1.08 to 376.38 um by 1.08 to 151.20 um
 Core area                       375.30 x 150.12 um, 56,340.0 um2
 Margin, die to core             1.08 um on every side
-Layers                          M1 to M7, no shape above M7 (R11)
-Utilization                     50% at placement, 53% routed (R11)
+Layers                          M1 to M7, no shape above M7 (R12)
+Utilization                     50% at placement, 53% routed (R12)
 =============================== =========================================
 
 The outline is fixed. The sign-off holds the die area between 57,470 and
@@ -134,10 +135,10 @@ extracted parasitics.
 ====== ====== ========= ============= ============= ========= ===============================
 Clock  Corner Mean (ps) Earliest (ps) Latest (ps)   Skew (ps) Source
 ====== ====== ========= ============= ============= ========= ===============================
-clk    SS     328.8     300.6         351.5         51.0      R11, ``make clock-report``
+clk    SS     328.7     299.8         350.7         50.8      R12, ``make clock-report``
 clk    TT     256.6     232.0         272.1         40.0      R11, sign-off
 clk    FF     216.8     194.0         230.2         36.2      R11, sign-off
-hclk   SS     165.7     158.0         174.9         16.9      R11, ``make clock-report``
+hclk   SS     162.6     154.7         173.7         18.9      R12, ``make clock-report``
 hclk   TT     131.2     122.1         140.4         18.3      R11, sign-off
 hclk   FF     113.6     103.2         122.9         19.7      R11, sign-off
 ====== ====== ========= ============= ============= ========= ===============================
@@ -145,22 +146,24 @@ hclk   FF     113.6     103.2         122.9         19.7      R11, sign-off
 The port budgets count from the mean arrival at the block's port
 registers. The chip's tree must therefore deliver ``clk`` to the block's
 pin earlier than to the port registers of the pattern matcher and the
-duplicate remover by the block's mean insertion delay, 328.8 ps at SS
-(R11). The same holds for ``hclk`` against the fabric's registers, at
-165.7 ps (R11). The chip's tree will not scale across corners exactly as
+duplicate remover by the block's mean insertion delay, 328.7 ps at SS
+(R12). The same holds for ``hclk`` against the fabric's registers, at
+162.6 ps (R12). The TT and FF rows are R11's and were not measured again
+on R12, whose tree stage printed the same lines as R11's (the same leaf
+buffers moved and added, the same 9,167 hold buffers). The chip's tree will not scale across corners exactly as
 the block's does, and the difference at FF comes out of the hold margins
 of section 4.2. The latest register misses the specification's target of
 300 ps, because the gated branches are balanced against the register tree
 with delay buffers (specification, sections 12.1 and 12.3). The tree of
-``hclk`` is 74 ps longer than in R08 (92.0 ps mean at SS): since R11 its
+``hclk`` is 71 ps longer than in R08 (92.0 ps mean at SS): since R11 its
 leaf buffers sit at their registers, so that the leaf nets are short, and
 the longer wires are the upper nets' (specification, section 12.3).
 
-The 530 port registers of ``clk`` receive the clock within 10.5 ps of the
-mean and the 85 of ``hclk`` within 8.7 ps (R11), against 30 ps. The sign-off
+The 530 port registers of ``clk`` receive the clock within 10.9 ps of the
+mean and the 85 of ``hclk`` within 10.2 ps (R12), against 30 ps. The sign-off
 takes each clock pin as driven by a ``BUFx4_ASAP7_75t_L``, and the chip's
 driver must be at least as strong. The slew at the register clock pins
-then stays within the sign-off's limit of 60 ps at TT (R11 sign-off; R10
+then stays within the sign-off's limit of 60 ps at TT (R12 sign-off; R10
 reached 89.0 ps on the leaves of ``hclk``).
 
 4.2 Port budgets
@@ -169,15 +172,15 @@ reached 89.0 ps on the leaves of ``hclk``).
 The budget of each port group is listed in the table below. Delays count
 from the mean clock arrival at the block's port registers, every input is
 taken as driven by a ``BUFx4_ASAP7_75t_L``, and the slacks are those of the
-worst port path at SS with 28 ps of setup uncertainty and 5% derates (R11,
+worst port path at SS with 28 ps of setup uncertainty and 5% derates (R12,
 ``make clock-report``).
 
 ======================== ===== ====== ================ ============ ====== ==========================
-Ports                    Clock Dir    Max, min (ps)    Load (fF)    Mode   Setup slack, R11 (ps)
+Ports                    Clock Dir    Max, min (ps)    Load (fF)    Mode   Setup slack, R12 (ps)
 ======================== ===== ====== ================ ============ ====== ==========================
-``hit_``                 clk   in     380, 0                        both   239.4
-``res_``                 clk   out    425, 0           4            both   254.0
-``ahb_``                 hclk  in     1,800, 0                      both   1,761.1 (all ``ahb_``)
+``hit_``                 clk   in     380, 0                        both   241.6
+``res_``                 clk   out    425, 0           4            both   246.8
+``ahb_``                 hclk  in     1,800, 0                      both   1,761.2 (all ``ahb_``)
 ``ahb_``                 hclk  out    1,800, 0         10           both
 ``hresetn``              hclk  in     1,800, 0                      func
 ``scan_in[0:15]``        clk   in     1,800, 0                      shift
@@ -326,17 +329,17 @@ The sign-off feeds each rail at every strap end at the full supply and
 measures the block's own static drop at TT (0.7 V) with the workload's
 power, against 3%. The chip's grid up to the strap ends adds its own drop,
 so the chip's share of each rail's 3% is what the block leaves. The worst
-drop of each M7 section of R11 is listed in the table below (R11 sign-off
+drop of each M7 section of R12 is listed in the table below (R12 sign-off
 and ``make ir-sections``, estimate).
 
 =============== ====== ================ ================ ==========================
 Section         Rail   Worst drop       Place (um)       Left to the chip
 =============== ====== ================ ================ ==========================
-Left            VDD    16.12 mV, 2.30%  (4.05, 89.91)    0.70%
-Left            VSS    15.93 mV, 2.28%  (3.08, 84.78)    0.72%
-Fit             VDD    14.47 mV, 2.07%  (170.15, 106.11) 0.93%
-Fit             VSS    14.78 mV, 2.11%  (170.15, 106.38) 0.89%
-Right           VDD    17.22 mV, 2.46%  (372.55, 79.65)  0.54%
+Left            VDD    16.11 mV, 2.30%  (4.05, 89.91)    0.70%
+Left            VSS    15.92 mV, 2.27%  (3.08, 84.78)    0.73%
+Fit             VDD    14.46 mV, 2.07%  (170.15, 106.11) 0.93%
+Fit             VSS    14.77 mV, 2.11%  (170.15, 106.38) 0.89%
+Right           VDD    17.23 mV, 2.46%  (372.55, 79.65)  0.54%
 Right           VSS    17.71 mV, 2.53%  (372.55, 79.38)  0.47%
 =============== ====== ================ ================ ==========================
 
@@ -391,7 +394,7 @@ ships the macros with a typical timing view only, which every corner uses
 with a 10% derate early and late, so setup and hold through a macro are
 estimates. No port path passes through a macro. Since R11 each macro's clock pin
 has a tree buffer of its own beside it; R10's two hold misses at a fit
-macro's address pins are closed (hold +2.7 ps at FF on R11).
+macro's address pins are closed (hold +2.2 ps at FF on R12).
 
 9 Views
 =======
@@ -422,30 +425,30 @@ corners missed hold in ``shift`` by 1.6 to 3.3 ps on R08.
 The Liberty model is written for the ``func`` mode with every port
 undriven, so that the chip's own drivers are not counted twice. It carries
 no derate, which the chip applies itself. Its clock-to-output has one value
-for both edges of the range: on R11 it reads up to 10.4 ps later than flat
-timing for setup and up to 27.6 ps later for hold at SS (15.5 ps at FF),
+for both edges of the range: on R12 it reads up to 10.6 ps later than flat
+timing for setup and up to 27.9 ps later for hold at SS (15.8 ps at FF),
 so hold at the chip's receivers must be judged with flat timing or with
 that margin. Each view is read back once by ``make views``: the netlist
 with the SPEF and SDC in OpenSTA gave the sign-off's slack in both modes at
-every corner within 0.01 ps on R11 (``runs/r11_release_build.rst``).
+every corner within 0.01 ps on R12 (``runs/r12_release_build.rst``).
 
 10 Open items
 =============
 
-The block is not signed off. The misses of R11 stand in ``signoff/pending``
-and are listed in the table below with what they mean for the chip.
+The block is signed off: R12 ends ``SIGNOFF PASS``. One target of the
+specification is missed and stands as the project's own row in
+``signoff/pending``; it is listed in the table below with what it means
+for the chip.
 
 =============================== ================================= ==========================================
-Item                            R11                               For the chip
+Item                            R12                               For the chip
 =============================== ================================= ==========================================
-Slew at SS                      338.5 ps against 320 ps on 2      internal; the two loads of one net along
-                                pins of one net                   the bottom row switch slowly, within the
-                                                                  timing that sign-off reports (setup met)
-Clock insertion                 351.5 ps at the latest register,  the chip's tree balances against the
-                                328.8 ps mean, against 300 ps     measured figure (section 4.1)
+Clock insertion                 350.7 ps at the latest register,  the chip's tree balances against the
+                                328.7 ps mean, against 300 ps     measured figure (section 4.1)
 =============================== ================================= ==========================================
 
-Setup is met at SS with +5.8 ps after the timing ECO, which swapped 21 cells
-to their SLVT flavour on the routed wires, and hold at FF with +2.7 ps. The
-slew miss waits for an ECO round that can resize a cell or add a buffer and
-route it, which does not finish yet (``runs/r11_release_build.rst``).
+Setup is met at SS with +5.3 ps after the timing ECO, which swapped 8 cells
+to their SLVT flavour on the routed wires, and hold at FF with +2.2 ps.
+R11's slew miss on one long net (338.5 ps against 320 ps) is closed by a
+wider slew margin in the repair after global route; the worst pin of R12
+reads 288.5 ps at SS (``runs/r12_release_build.rst``).

@@ -135,3 +135,12 @@ column counts the detailed router's markers.
      - n/a
      - 451 (route stage ended with 0)
      - n/a
+   * - R12
+     - 20% slew margin for the design repair after global route; release build, ``runs/r12_release_build.rst``
+     - routed, ECO, full sign-off: SIGNOFF PASS with the pending list of d17b228
+     - +5.3 (-16.5 before the ECO)
+     - 0.00
+     - +2.2
+     - 0
+     - 0
+     - 29,794 (design area)
