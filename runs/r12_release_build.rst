@@ -139,6 +139,20 @@ The figures are those of the first sign-off above. ``--record`` renewed
 (``func`` at SS, 31.5 ps under the limit); the worst paths are in
 ``runs/r12_worst_paths.rst``.
 
+Release sign-off
+================
+
+``signoff run signoff/pasubio_tf.toml --release`` on the same build folder,
+with its own output folder and ``-j 4``, after the rerun:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pasubio_tf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check that passed in the rerun passed again, and ``record`` compared
+the figures with ``runs/signoff.csv``.
+
 Own checks
 ==========
 

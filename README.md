@@ -11,9 +11,9 @@ fixed latency of 62 cycles. It is one flat block on ASAP7 with the metal
 stack cut to M1 to M7, with 19 SRAM macros and a 32-bit AHB-Lite control
 port.
 
-![routed block of R11: M7 straps blue, M6 red, M5 green, M4 orange, M3 violet, M2 grey](runs/layout_routed.png)
+![routed block of R12: M7 straps blue, M6 red, M5 green, M4 orange, M3 violet, M2 grey](runs/layout_routed.png)
 
-The picture shows the routed layers of run R11's GDS after the timing ECO.
+The picture shows the routed layers of run R12's GDS after the timing ECO.
 The M7 straps are twice as dense over the input, calibration and fit
 sections (the left two thirds) as over the time fit and control section on
 the right. The SRAM macros stand along the top and bottom edges: the
@@ -22,84 +22,85 @@ the middle. The same block by unit is in `runs/layout.png` (input
 stage on the left, pre-estimate, transform and fit array between the macro
 rows, time fit and control on the right).
 
-**The block is not signed off.** It is routed to GDS on M1 to M7, and
-every sign-off check has run on it in both modes (`func`, `shift`) at the
-SS, TT and FF corners. Run R11 ends `SIGNOFF OPEN pasubio_tf (not signed off): 27 passed; open: electrical`: setup, hold and
-the clock-pin slew are met, and one check stays open with its rows in
-`signoff/pending`: the slew limit of 320 ps is exceeded at SS on two pins
-of one long net (338.5 ps).
+**The block is signed off.** It is routed to GDS on M1 to M7, and every
+sign-off check has run on it in both modes (`func`, `shift`) at the SS, TT
+and FF corners. Run R12 ends `SIGNOFF PASS pasubio_tf: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`. One target
+of the specification stays missed and is listed in `signoff/pending` as the
+project's own row: the clock insertion delay at the latest register
+(350.7 ps against 300 ps), which the sign-off's `clocks` check does not
+judge (section "Closed and open").
 
 ## Targets and results
 
-The RTL is frozen at commit de1f14d (latency 62 cycles). R11 was built by
-one `make signoff` from a clean checkout of commit 7e713b4 (an empty build
-folder): the flow to GDS, the timing ECO, the sign-off command, the
-project's own checks and the views. The sign-off was then run again by
-`make signoff` on the same build folder at commit b016cfe, whose flow is
-the same and whose pending list follows R11 (section "Release 1.0").
-Figures marked (estimate) rest on the kit's typical-only SRAM view, which
-gives the macros' power and the timing through a macro.
+The RTL is frozen at commit de1f14d (latency 62 cycles). R12 was built by
+one `make signoff` in the project's checkout with an empty build folder at
+commit 6e972ff: the flow to GDS, the timing ECO, the sign-off command, the
+project's own checks and the views. Its sign-off failed only on the two
+pending rows of R11's slew miss, which R12 had closed; with those rows
+removed (commit d17b228), `make signoff` ran again on the same build
+folder, found every stage up to date, and gave SIGNOFF PASS (section
+"Release 1.1"). Figures marked (estimate) rest on the kit's typical-only
+SRAM view, which gives the macros' power and the timing through a macro.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Main clock | 943 ps at SS, setup uncertainty 28 ps, 5% derates | +5.8 ps worst slack in `func` at SS, after 21 flavour swaps by the ECO (-15.6 ps on 10 endpoints before it) | R11 sign-off | 7e713b4 |
-| Hold | every corner and mode | +2.7 ps at FF in `func` and `shift` (estimate where a path ends at a macro); R10 missed by 3.3 ps | R11 sign-off | 7e713b4 |
-| Slew, capacitance | at most 320 ps; every port buffered | 338.5 ps at SS on 2 pins of one net, a BUFx5 driving 192 um along the bottom row (miss); capacitance and port buffers pass | R11 sign-off | 7e713b4 |
-| Clock-pin slew | at most 60 ps at TT | passes (R10: 89.0 ps on `hclk` leaves) | R11 sign-off | 7e713b4 |
-| Throughput | 176.7 million candidates per second | 176.74 per microsecond | bench `test=workload`, R11 sign-off | 7e713b4 |
-| Latency, input to output flip-flop | at most 64 cycles, fixed | 62 cycles, the same for every result | bench, R11 sign-off | 7e713b4 |
-| Gate-level simulation | every run on both netlists | all 12 runs pass on the synthesized and the final netlist from three random starts and all ones (24 of 24) | R11 sign-off | 7e713b4 |
-| RTL against the final netlist | every register | passes (`rtl`, 7 of 7); 1,764 of 46,838 compare points, multiplier partial products, rest on 20,000 random cycles rather than a proof | R11 sign-off | 7e713b4 |
-| Standard cells | about 50,000 (estimate); sign-off ceiling 150,000 after synthesis | 113,387 after synthesis (113,368 by the sign-off's count), 129,697 routed | R11 | 7e713b4 |
-| Utilization at start | 50% | 50% at placement, 53% routed with repair and hold buffers | R11 | 7e713b4 |
-| Outline | width 2.5 times the height; die 57,470 to 57,490 um2 | core 375.30 x 150.12 um, die 377.46 x 152.28 um (57,480 um2) | R11 sign-off | 7e713b4 |
-| Layers | M1 to M7 | no shape above M7 (`make gds-layers`) | R11 | 7e713b4 |
-| Clock tree | insertion at most 300 ps at SS; port registers within 30 ps of the mean | insertion 328.8 ps mean, 351.5 ps at the latest register (miss; best 349.3 ps at R08), skew 51.0 ps; port registers within 10.5 ps of the mean | R11 (`make clock-report`, extracted) | 7e713b4 |
-| SLVT share | at most 35% of cells | 10.4% | R11 (`make vt-share`) | 7e713b4 |
-| M7 share of the grid | reported | 22.1% per rail over the left and fit sections, 10.8% over the right; M6 3.6% per rail | R11 (`make grid-share-final`) | 7e713b4 |
-| Power | reported, TT with the workload | 124.5 mW (estimate: the macros' share rests on their typical-only view) | R11 sign-off | 7e713b4 |
-| Static IR drop | at most 3% per rail at TT with the workload's power | 2.46% on VDD, 2.53% on VSS, worst in the right section; left section 2.30%, fit section 2.11% (estimate) | R11 sign-off, `make ir-sections` | 7e713b4 |
-| DRC, LVS | no error beyond a stock block's | both pass: no marker beyond the stock rules on 122 of 608 windows (41,276 in stock rules), LVS 7 of 7 | R11 sign-off | 7e713b4 |
-| Scan | 16 balanced main chains and one fabric chain | chains of 928 and 929 flip-flops and the fabric chain of 104; a pattern passes every chain of the final netlist | R11 (`make scan-shift`) | 7e713b4 |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | coverage passes, with one branch not reached (the test-mode bypass of `tf_reset_sync`); 29 of 30 and 18 of 20 mutants caught | bench with coverage and mutants; R11 sign-off | 7e713b4 |
+| Main clock | 943 ps at SS, setup uncertainty 28 ps, 5% derates | +5.3 ps worst slack in `func` at SS, after 8 flavour swaps by the ECO (-16.5 ps on 2 endpoints before it) | R12 sign-off | 6e972ff |
+| Hold | every corner and mode | +2.2 ps at FF in `func` and `shift` (estimate where a path ends at a macro) | R12 sign-off | 6e972ff |
+| Slew, capacitance | at most 320 ps; every port buffered | passes: worst 288.5 ps at SS (R11: 338.5 ps on 2 pins of one long net); capacitance and port buffers pass | R12 sign-off | 6e972ff |
+| Clock-pin slew | at most 60 ps at TT | passes | R12 sign-off | 6e972ff |
+| Throughput | 176.7 million candidates per second | 176.74 per microsecond | bench `test=workload`, R12 sign-off | 6e972ff |
+| Latency, input to output flip-flop | at most 64 cycles, fixed | 62 cycles, the same for every result | bench, R12 sign-off | 6e972ff |
+| Gate-level simulation | every run on both netlists | all 12 runs pass on the synthesized and the final netlist from three random starts and all ones (24 of 24) | R12 sign-off | 6e972ff |
+| RTL against the final netlist | every register | passes (`rtl`, 7 of 7); 1,113 of 46,838 compare points, multiplier partial products, rest on 20,000 random cycles rather than a proof | R12 sign-off | 6e972ff |
+| Standard cells | about 50,000 (estimate); sign-off ceiling 150,000 after synthesis | 113,387 after synthesis (113,368 by the sign-off's count), 129,610 routed | R12 | 6e972ff |
+| Utilization at start | 50% | 50% at placement, 53% routed with repair and hold buffers | R12 | 6e972ff |
+| Outline | width 2.5 times the height; die 57,470 to 57,490 um2 | core 375.30 x 150.12 um, die 377.46 x 152.28 um (57,480 um2) | R12 sign-off | 6e972ff |
+| Layers | M1 to M7 | no shape above M7 (`make gds-layers`) | R12 | 6e972ff |
+| Clock tree | insertion at most 300 ps at SS; port registers within 30 ps of the mean | insertion 328.7 ps mean, 350.7 ps at the latest register (miss; best 349.3 ps at R08), skew 50.8 ps; port registers within 10.9 ps of the mean | R12 (`make clock-report`, extracted) | 6e972ff |
+| SLVT share | at most 35% of cells | 10.4% | R12 (`make vt-share`) | 6e972ff |
+| M7 share of the grid | reported | 22.1% per rail over the left and fit sections, 10.8% over the right; M6 3.6% per rail | R12 (`make grid-share-final`) | 6e972ff |
+| Power | reported, TT with the workload | 124.5 mW (estimate: the macros' share rests on their typical-only view) | R12 sign-off | 6e972ff |
+| Static IR drop | at most 3% per rail at TT with the workload's power | 2.46% on VDD, 2.53% on VSS, worst in the right section; left section 2.30%, fit section 2.11% (estimate) | R12 sign-off, `make ir-sections` | 6e972ff |
+| DRC, LVS | no error beyond a stock block's | both pass: no marker beyond the stock rules on 122 of 608 windows (41,268 in stock rules), LVS 7 of 7 | R12 sign-off | 6e972ff |
+| Scan | 16 balanced main chains and one fabric chain | chains of 928 and 929 flip-flops and the fabric chain of 104; a pattern passes every chain of the final netlist | R12 (`make scan-shift`) | 6e972ff |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | coverage passes; 29 of 30 and 18 of 20 mutants caught | bench with coverage and mutants; R12 sign-off | 6e972ff |
 
-Each run has a record in `runs/`, next to the run table: R11's in
-`runs/r11_release_build.rst`, its worst paths in `runs/r11_worst_paths.rst`,
+Each run has a record in `runs/`, next to the run table: R12's in
+`runs/r12_release_build.rst`, its worst paths in `runs/r12_worst_paths.rst`,
 and its figures in `runs/signoff.csv`, written by the sign-off's `--record`.
 
 ## Closed and open
 
-Closed by R11: hold (each SRAM clock pin now has a tree buffer of its own
-beside it, in parallel with the nearest register leaf buffer, where it used
-to hang up to 60 um of leaf wire behind it), and the clock-pin slew (leaf
-buffers of `hclk`, which the tree builder had left 34 to 83 um from their
-registers, now sit at them, and wide leaves are split). Closed since R08:
+Closed by R12: the slew limit (320 ps at SS). On R11 one long net along
+the bottom row reached 338.5 ps, where global route's design repair, at the
+tree stage's 10% margin, had kept it within the limit by its estimate and
+the extraction read 17% more. The repair after global route now works to a
+margin of its own, 20% (`GRT_SLEW_MARGIN`), and split that net with a wire
+buffer; the worst pin reads 288.5 ps. Closed by R11: hold (each SRAM clock
+pin has a tree buffer of its own beside it) and the clock-pin slew (leaf
+buffers of `hclk` at their registers, wide leaves split). Closed since R08:
 the scan inputs' hold and port buffers, the static drop (2.56 um M7 pitch
 over the left section), the comparison of the final netlist with the RTL
 (arrays mapped to registers by element), and setup (the ECO's flavour
-swaps, from -15.6 to +5.8 ps on R11).
+swaps, from -16.5 to +5.3 ps on R12).
 
-Open, each with its row in `signoff/pending`:
+Open:
 
-- The slew limit (320 ps) is exceeded at SS on two loads of `net25622`
-  (338.5 ps), which a BUFx5 drives over 192 um along the bottom row. Global
-  route's repair kept the net within its 10% margin by its estimate; the
-  extraction reads 17% more. A flavour swap of the driver, which would keep
-  the wires, reads 328.1 ps; a BUFx10 reads 305.7 ps but needs the ECO round
-  with placement and routing (`ECO_ROUTE = 1`), which does not finish: the
-  detailed router finds 1,225 M1 and M2 spacing violations when it is
-  merely run again on an unchanged routed database (R10), and stops on
-  DRT-1231. The router's own check (`drt::check_drc`) finds 451 markers on
-  R11's stored wires, which the route stage had ended with 0 violations:
-  the wires change in the round trip through the database
-  (`runs/r11_drt_roundtrip.rst`). R08 missed this limit on other nets (341.6 ps); the 10% margin
-  of R09 closed those.
-- The clock insertion delay is 351.5 ps at the latest register against the
-  300 ps target (`make clock-report`), best 349.3 ps at R08. Four other
-  trees did not bring it under 300 ps; the specification's derivation is
-  corrected with their figures (sections 12.1 and 12.3).
-- The `rtl` check proves all but 1,764 of 46,838 compare points, which it
-  samples over 20,000 random cycles.
+- The clock insertion delay is 350.7 ps at the latest register against the
+  300 ps target (`make clock-report`, R12), best 349.3 ps at R08. Four
+  other trees did not bring it under 300 ps; the specification's
+  derivation is corrected with their figures (sections 12.1 and 12.3). The
+  project's row in `signoff/pending` keeps it open; `make own-checks`
+  fails on it.
+- The `rtl` check proves all but 1,113 of 46,838 compare points, which it
+  samples over 20,000 random cycles (R12).
+- The timing ECO's round with new cells and routing (`ECO_ROUTE = 1`) does
+  not finish: the detailed router's own check finds 451 markers on R11's
+  stored routed wires, which the route stage had ended with 0
+  (`runs/r11_drt_roundtrip.rst`), and the round then stops on DRT-1231 on
+  nets that it did not touch. R12 needed only flavour swaps, which keep the
+  wires.
 - The cell count is about twice the plan's estimate (specification,
   section 13), inside the sign-off ceiling.
 - Three drawn mutants survive (29 of 30 and 18 of 20 caught, against bars
@@ -110,38 +111,46 @@ Open, each with its row in `signoff/pending`:
   visible (the reset lasts at least two cycles, and stray tokens carry no
   first-slot mark).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that adds this section. Its design and flow are
-those of commit 7e713b4, and its sign-off configuration and pending list
-those of commit b016cfe. Its run is R11:
+Release 1.1 is the commit that adds this section. Its design and flow are
+those of commit 6e972ff, and its sign-off configuration and pending list
+those of commit d17b228. Its run is R12:
 
-1. `make signoff` from a clean checkout of commit 7e713b4 with an empty
-   build folder (219 minutes): flow to GDS, timing ECO, `signoff run
+1. `make signoff` in the project's checkout at commit 6e972ff with an
+   empty build folder (175 minutes): flow to GDS, timing ECO, `signoff run
    signoff/pasubio_tf.toml --record`, the project's own checks and the
-   views. Verdict: `SIGNOFF FAIL pasubio_tf (not signed off): 24 passed;
-   failed: slack, clocks, electrical`. Slack and clocks failed only because
-   their pending rows from R10 had nothing left failing under them; the
-   lock was not compared, since that checkout had no lock beside it.
-2. The pending list updated to R11 (commit b016cfe), then `make signoff`
-   on the same build folder in the project's checkout: every stage and the
-   ECO were found up to date, and the sign-off, own checks and views ran
-   again. Verdict: `SIGNOFF OPEN pasubio_tf (not signed off): 27 passed; open: electrical`.
-
-**The block is not signed off**, so `--release` was not run. The misses,
-with their best figures, causes and attempts:
-
-| Item | Best figure | Cause | Attempts |
-|---|---|---|---|
-| `electrical:slew/func/SS`, `slew/shift/SS` | 338.5 ps against 320 ps, 2 pins of one net (R11) | a BUFx5 driving 192 um along the bottom row; the extraction reads 17% over global route's estimate | slew margin 10% after the tree and global route (R09 to R11, closed R08's nets); driver flavour swap (R11 probe, 328.1 ps); ECO round with a larger cell or a buffer (stops in detailed routing, R10 and R11 probe; the router's own check finds 451 markers on the stored wires that it had ended clean, `runs/r11_drt_roundtrip.rst`) |
-| `project:clock_insertion` | 349.3 ps at the latest register (R08); 351.5 ps (R11) | gated branches padded to the register tree | four other trees (R08, R09 placements) |
+   views. Verdict: `SIGNOFF FAIL pasubio_tf (not signed off): 27 passed;
+   failed: electrical`, on the two pending rows of R11's slew miss alone,
+   which had nothing failing under them; the lock passed.
+2. The pending list updated to R12 (commit d17b228), then `make signoff`
+   on the same build folder: every stage and the ECO were found up to
+   date, and the sign-off, own checks and views ran again. Verdict:
+   `SIGNOFF PASS pasubio_tf: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record`.
+3. `signoff run signoff/pasubio_tf.toml --release` on the same build
+   folder (its own output folder, `-j 4`): `SIGNOFF PASS pasubio_tf: 29
+   passed; not applicable: frozen, antenna, rebuilt, levels, faults`; its
+   `record` check compared the 19 recorded figures with `runs/signoff.csv`
+   and passed.
 
 The run built every hand-off view into `build/views` (GDS, the netlist with
 and without physical cells, the LEF abstract, the Liberty model at SS, TT
 and FF, SPEF at each corner and the SDC of each mode at each corner), and
 each read-back passed: OpenSTA on the netlist, SPEF and SDC gave the
 sign-off's worst slack in both modes at every corner within 0.01 ps. The
-figures are in `runs/r11_release_build.rst`.
+figures are in `runs/r12_release_build.rst`.
+
+The project's own checks pass except the clock insertion row (350.7 ps
+against 300 ps at the latest register), which stays open with its
+attempts:
+
+| Item | Best figure | Cause | Attempts |
+|---|---|---|---|
+| `project:clock_insertion` | 349.3 ps at the latest register (R08); 350.7 ps (R12) | gated branches padded to the register tree | four other trees (R08, R09 placements) |
+
+Release 1.0 (R11, commit dadd223) was not signed off: its verdict was
+`SIGNOFF OPEN`, with the slew limit missed on one net (`runs/r11_release_build.rst`).
 
 ## Views and commands
 
@@ -204,7 +213,10 @@ beside it) and 1,176 s on commit f9da347 (bench 782 s, flow lane 1,174 s),
 on another machine of the same kind. Why the bench and the flow lane took
 longer there than in the table has not been traced. On commit 4ab32b1 it took 1,242 s
 (bench 809 s, flow lane 1,240 s), beside R11's timing ECO and sign-off on
-the same machine.
+the same machine. On commit 6e972ff it took 990 s (bench 634 s, flow
+lane 988 s), beside R12's synthesis and placement, and on commit eddd39f
+1,088 s (bench 745 s, flow lane 1,086 s), beside a second build of R12 and
+its release sign-off.
 
 ## Tools
 
