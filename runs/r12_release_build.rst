@@ -153,6 +153,26 @@ with its own output folder and ``-j 4``, after the rerun:
 Every check that passed in the rerun passed again, and ``record`` compared
 the figures with ``runs/signoff.csv``.
 
+Clean checkout of the release commit
+====================================
+
+``make signoff`` from a clean checkout of commit d17b228 (``git clone``
+beside the project, an empty build folder, the same thread counts), begun
+while the rerun above ran:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 8 cells swapped to another flavour, drawn alike
+   worst setup slow (ps)               -16.5          5.3          5.3
+   slew pins over                        0.0          0.0          0.0
+   SIGNOFF PASS pasubio_tf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ``runs/signoff.csv`` that it wrote equals the one that the rerun wrote,
+line for line. Its own checks and views were still running when this record
+was written and are not read here.
+
 Own checks
 ==========
 

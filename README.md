@@ -39,8 +39,9 @@ commit 6e972ff: the flow to GDS, the timing ECO, the sign-off command, the
 project's own checks and the views. Its sign-off failed only on the two
 pending rows of R11's slew miss, which R12 had closed; with those rows
 removed (commit d17b228), `make signoff` ran again on the same build
-folder, found every stage up to date, and gave SIGNOFF PASS (section
-"Release 1.1"). Figures marked (estimate) rest on the kit's typical-only
+folder, found every stage up to date, and gave SIGNOFF PASS. A second
+`make signoff` from a clean checkout of d17b228 gave SIGNOFF PASS as well,
+with the same figures (section "Release 1.1"). Figures marked (estimate) rest on the kit's typical-only
 SRAM view, which gives the macros' power and the timing through a macro.
 
 | Target | Requirement | Measured | Run | Commit |
@@ -133,6 +134,14 @@ those of commit d17b228. Its run is R12:
    passed; not applicable: frozen, antenna, rebuilt, levels, faults`; its
    `record` check compared the 19 recorded figures with `runs/signoff.csv`
    and passed.
+4. `make signoff` from a clean checkout of commit d17b228 (`git clone`
+   beside the project, an empty build folder): the flow, ECO and sign-off
+   rebuilt from nothing and gave `SIGNOFF PASS pasubio_tf: 28 passed; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record`, with the
+   lock compared (PASS). The figures it wrote to `runs/signoff.csv` equal
+   those of step 2 line for line, so the flow repeats exactly at its
+   pinned thread counts. Its own checks and views had not ended when this
+   section was written; those of step 2 stand for the release.
 
 The run built every hand-off view into `build/views` (GDS, the netlist with
 and without physical cells, the LEF abstract, the Liberty model at SS, TT
