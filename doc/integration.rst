@@ -237,14 +237,19 @@ be released first. The block then behaves as follows.
 1. The main domain leaves reset within five ``clk`` cycles after ``rst_n``
    rises, and MAIN_IN_RESET in FABRIC_STATUS falls within four ``hclk``
    cycles after that.
-2. The slave takes a transfer in the first cycle after ``hresetn`` rises
-   and answers it once its own reset has ended, within six ``hclk``
-   cycles.
+2. After ``hresetn`` rises, the slave's own reset ends four ``hclk``
+   cycles later. A transfer taken before then waits for it and is then
+   answered as the interface description, section 3, gives.
 3. The bridge takes requests 32 ``clk`` cycles after the main domain has
    left reset.
 4. Any low pulse on ``rst_n`` sets MAIN_RESET, so it may be set after
-   power-up. Until software clears it (write 1 to FABRIC_STATUS bit 0),
-   every access other than to FABRIC_STATUS answers ERROR.
+   power-up, unless the pulse ends less than three ``hclk`` cycles after
+   ``hresetn`` rises (a pulse inside an ``hresetn`` pulse included). Such a
+   pulse may leave MAIN_RESET and MAIN_IN_RESET clear, as at power-up, and
+   a transfer taken in those cycles then executes once the main domain
+   takes requests again. Until software clears MAIN_RESET (write 1 to
+   FABRIC_STATUS bit 0), every access other than to FABRIC_STATUS answers
+   ERROR.
 5. Software loads the calibration and fit memories, the velocity table and
    the configuration registers while the fitter is stopped, and then
    writes RUN = 1 in CTRL.

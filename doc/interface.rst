@@ -42,17 +42,17 @@ is low.
 
 The slave follows AHB-Lite with these properties.
 
-====================================== ===========================================================
-Case                                   Response
-====================================== ===========================================================
-IDLE or BUSY, selected or not          zero-wait OKAY
-``ahb_hready`` low                     no transfer is taken, whatever ``ahb_htrans`` says
-``hresetn`` low                        ``ahb_hreadyout`` high, ``ahb_hresp`` low, no transfer
-size other than word, or unaligned     one wait state, then ERROR, without a bridge access
-FABRIC_STATUS read or write            one wait state, then OKAY, served by the slave
-main domain in reset, or MAIN_RESET    one wait state, then ERROR (FABRIC_STATUS excepted)
-any other transfer                     wait states until the main domain answers, then OKAY or ERROR
-====================================== ===========================================================
+=========================================================== =============================================================
+Case                                                        Response
+=========================================================== =============================================================
+IDLE or BUSY, selected or not                               zero-wait OKAY
+``ahb_hready`` low                                          no transfer is taken, whatever ``ahb_htrans`` says
+``hresetn`` low                                             ``ahb_hreadyout`` high, ``ahb_hresp`` low, no transfer
+size other than word, or unaligned (FABRIC_STATUS included) one wait state, then ERROR, without a bridge access
+FABRIC_STATUS read or write                                 one wait state, then OKAY, served by the slave
+main domain in reset, or MAIN_RESET                         one wait state, then ERROR (FABRIC_STATUS excepted)
+any other transfer                                          wait states until the main domain answers, then OKAY or ERROR
+=========================================================== =============================================================
 
 Every NONSEQ or SEQ transfer takes at least one wait state, because the
 slave registers the address phase before it decodes the address.
@@ -117,14 +117,16 @@ Counter at 2^32 - 1 against an event            the counter stays at 2^32 - 1
 Wide-word part for another word                 the staged parts of the first word are discarded; its last part then answers ERROR
 Two reads of the same wide word part            both return the macro contents; reads never touch the staging register
 ``rst_n`` against a waiting transfer            the transfer ends with ERROR and MAIN_RESET is set; the access may or may not have taken
-                                                effect in the main domain (order free), and it never executes after the reset
+                                                effect in the main domain (order free), and it never executes after the reset (see
+                                                section 6 for a pulse that ends within three hclk cycles after hresetn rises)
 ``rst_n`` after the transfer completed          the completed transfer stands; MAIN_RESET is set
 ``rst_n`` during a memory write                 the addressed word is written in full or not at all (order free); no other word changes
 ``rst_n`` between the parts of a wide word      the staged parts are discarded; the last part answers ERROR
-``rst_n`` in mid-traffic                        candidates in flight are lost without results; counters, CTRL and configuration registers
-                                                clear; memories and the velocity table keep their contents
-``hresetn`` against a waiting transfer          the bus transfer is abandoned; its access may or may not take effect (order free); fitting
-                                                continues untouched
+``rst_n`` in mid-traffic                        results due within three clk cycles after rst_n falls may still appear; later ones are
+                                                lost; counters, CTRL and configuration registers clear; memories and the velocity table
+                                                keep their contents
+``hresetn`` against a waiting transfer          the bus transfer is abandoned; its access may or may not take effect, and if it does,
+                                                before any transfer taken after the release; fitting continues untouched
 ``hresetn`` in mid-traffic                      results and counters are not affected
 Transfer in the first cycle after ``hresetn``   the transfer is taken and held in wait states until the fabric reset has ended inside the
 rises                                           slave, then executed normally
@@ -142,9 +144,13 @@ domain leaves reset within five cycles of ``clk``, and MAIN_IN_RESET in
 FABRIC_STATUS falls within four cycles of ``hclk`` after that. The bridge
 takes requests again 32 cycles of ``clk`` after the main domain has left
 reset. Any low pulse
-on ``rst_n``, however short, sets MAIN_RESET. After ``hresetn`` rises, the
-slave takes a transfer in the first cycle and answers it once its own reset
-has ended, within six cycles of ``hclk``.
+on ``rst_n``, however short, sets MAIN_RESET, unless it ends less than three
+``hclk`` cycles after ``hresetn`` rises (a pulse inside an ``hresetn`` pulse
+included). Such a pulse may leave MAIN_RESET and MAIN_IN_RESET clear, as at
+power-up, and a transfer taken in those cycles then executes once the main
+domain takes requests again. After ``hresetn`` rises, the slave's own reset
+ends four cycles of ``hclk`` later. A transfer taken before then waits for it
+and is then answered as section 3 gives.
 
 7 Scan
 ======

@@ -140,7 +140,8 @@ runs, at least six cycles have passed since the last accepted candidate
 and counted once, in the first counter that applies in this order: stopped,
 interval, too few hits. A dropped candidate has no other effect. A candidate
 with a valid bit but too few hits is counted as too few hits only when the
-fitter runs and the interval is met.
+fitter runs and the interval is met. A candidate captured before the main
+domain has left reset is dropped and may or may not be counted as stopped.
 
 The missing-hit pattern is 0 for six hits and k + 1 when slot k is missing.
 
@@ -386,8 +387,9 @@ OKAY or with the two-cycle ERROR response. A transfer is taken when
 ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
 
 The slave answers ERROR without a bridge access when the size is not a word
-or the address is not word-aligned, and when the main domain is in reset or
-the MAIN_RESET flag is set (the fabric status register excepted). The main
+or the address is not word-aligned, and, for any address but the fabric
+status register, when the main domain is in reset or the MAIN_RESET flag is
+set. The main
 domain answers ERROR for an unmapped address, a write to a read-only
 register, any access to a memory, the velocity table or a configuration
 register unless the fitter is stopped and drained (checked when the request
@@ -404,7 +406,7 @@ register is one 32-bit word. Unused bits read 0 and are ignored on write.
 Address      Name          Access Domain  Content
 ============ ============= ====== ======= ====================================================
 0x0000       CTRL          RW     main    bit 0 RUN; bit 1 CLEAR, write 1 clears all counters, reads 0
-0x0004       STATUS        RO     main    bit 0 RUNNING, bit 1 DRAINED
+0x0004       STATUS        RO     main    bit 0 RUNNING, the value of RUN; bit 1 DRAINED
 0x0008       FABRIC_STATUS RW     fabric  bit 0 MAIN_RESET, sticky, write 1 clears; bit 1 MAIN_IN_RESET, live
 0x0010       PT_THRESH     RW     main    bits 14:0, momentum-bin threshold on ``|c_pre|`` (config)
 0x0014       CUT_RPHI      RW     main    bits 10:0, cut on chi2_rphi (config)
@@ -424,7 +426,8 @@ Address      Name          Access Domain  Content
 0x8000       FIT           RW     main    0x8000 + 0x800 m + 8 a + 4 p, m = 6c + r, p = 0 to 1 (memory)
 ============ ============= ====== ======= ====================================================
 
-All other addresses, and h = 3 in the velocity table, are unmapped. The
+Writing 1 to MAIN_RESET while MAIN_IN_RESET is 1 leaves it set. All other
+addresses, and h = 3 in the velocity table, are unmapped. The
 configuration registers, the velocity table and the memories are written
 and read only while the fitter is stopped and drained. Counters are 32 bits
 wide, count up and saturate at 2^32 - 1. A CLEAR in the same cycle as a
@@ -448,7 +451,8 @@ all flags. A write of the last part (7 or 1) commits the whole word to its
 macro when every other part of the same word has arrived since the last
 commit, and clears the flags. Otherwise it answers ERROR, writes nothing
 and clears the flags. A read of any part reads the macro word and returns
-that part, and does not touch the staging register.
+that part, and does not touch the staging register. Any other access leaves
+the staging register unchanged.
 
 6.4 Running and stopping
 ------------------------
@@ -483,7 +487,9 @@ when the reset was so short that the main side left it first, so such a
 request never executes. The wait holds for an ``hclk`` period of up to
 8 ns. The bridge's held read data has no reset.
 
-A reset of the fabric domain alone leaves fitting untouched. ``hresetn`` is
+A reset of the fabric domain alone leaves fitting untouched. It changes no
+main-domain state, the wide-word staging register included, and clears
+MAIN_RESET. ``hresetn`` is
 released synchronously to ``hclk``, as AHB-Lite systems do. The slave's
 address-phase and response flip-flops are reset directly by ``hresetn``,
 so a transfer in the first cycle after the release is taken and held in
