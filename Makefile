@@ -114,16 +114,33 @@ clock-report:
 	FLOW_PLATFORM=$(FLOW_PLATFORM) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=constraints/func.sdc \
 	    openroad -threads 4 -exit -no_splash scripts/clock_report.tcl
 
-# no shape above M7 in the GDS, and the check's bad input
+# No shape above M7 in the GDS. The check's inputs: a small GDS with allowed
+# layers that it must pass, and one for each metal and via layer above M7
+# that it must refuse.
+KIT_LEF    = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 KIT_LYP    = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 STREAM_LYT = $(FLOW_PLATFORM)/KLayout/asap7.lyt
+GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py
 gds-layers:
-	$(PYTHON_EXE) scripts/gds_layers.py $(FINAL_RESULTS)/6_final.gds $(KIT_LYP) $(STREAM_LYT) pasubio_tf
+	$(GDS_LAYERS) $(FINAL_RESULTS)/6_final.gds $(KIT_LEF) $(KIT_LYP) $(STREAM_LYT) pasubio_tf
 
 gds-layers-bad:
-	mkdir -p build/gds_check
-	$(PYTHON_EXE) tests/cases/gds/make_bad_gds.py build/gds_check/bad.gds
-	! $(PYTHON_EXE) scripts/gds_layers.py build/gds_check/bad.gds $(KIT_LYP) $(STREAM_LYT)
+	rm -rf build/gds_check
+	$(PYTHON_EXE) tests/cases/gds/make_bad_gds.py build/gds_check
+	@status=0; \
+	if $(GDS_LAYERS) build/gds_check/good.gds $(KIT_LEF) $(KIT_LYP) $(STREAM_LYT); then \
+	  echo "gds-layers-bad: good.gds passes, as it must"; \
+	else \
+	  echo "gds-layers-bad: FAIL good.gds refused"; status=1; \
+	fi; \
+	for gds in build/gds_check/bad_*.gds; do \
+	  if $(GDS_LAYERS) $$gds $(KIT_LEF) $(KIT_LYP) $(STREAM_LYT); then \
+	    echo "gds-layers-bad: FAIL $$(basename $$gds) passes"; status=1; \
+	  else \
+	    echo "gds-layers-bad: $$(basename $$gds) refused, as it must"; \
+	  fi; \
+	done; \
+	[ $$status = 0 ] && echo "gds-layers-bad: PASS"; exit $$status
 
 # ==============================================================================
 # Sign-off

@@ -10,11 +10,38 @@ import shutil
 import sys
 from pathlib import Path
 
-REMOVED = ["V7", "M8", "V8", "M9", "V9", "Pad"]
-REMOVED_GDS = ["75", "80", "85", "90", "95"]
-STACK = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+import kit_stack
 
-removed_word = re.compile(r"\b(" + "|".join(REMOVED) + r")\b")
+TOP = "M7"
+
+# Set by kit_layers() from the source platform: the routing and cut layers
+# above TOP in its technology LEF, their GDS layer numbers in its stream layer
+# map and layer properties, and the stack from M1 to TOP
+REMOVED = []
+REMOVED_GDS = []
+STACK = []
+removed_word = None
+
+
+def kit_layers(source):
+    global REMOVED, REMOVED_GDS, STACK, removed_word
+    layers = kit_stack.stack((source / "lef" / "asap7_tech_1x_201209.lef").read_text())
+    if "M1" not in layers or TOP not in layers:
+        sys.exit(f"make_platform: source stack {' '.join(layers)} lacks M1 or {TOP}")
+    REMOVED = layers[layers.index(TOP) + 1:]
+    STACK = layers[layers.index("M1"):layers.index(TOP) + 1]
+    numbers = set()
+    lyt = (source / "KLayout" / "asap7.lyt").read_text()
+    for entry in re.findall(r"'([^']*)'", "".join(re.findall(r"layer_map\(([^)]*)\)", lyt))):
+        name, _, source_layer = entry.partition(":")
+        if name.strip().split(".")[0] in REMOVED:
+            numbers.add(source_layer.strip().split("/")[0])
+    lyp = (source / "KLayout" / "asap7.lyp").read_text()
+    for name, source_layer in re.findall(r"<name>\s*\d+\s*/\s*\d+\s+(\S+)[^<]*</name>.*?<source>(\d+)/", lyp, re.S):
+        if name in REMOVED:
+            numbers.add(source_layer)
+    REMOVED_GDS = sorted(numbers, key=int)
+    removed_word = re.compile(r"\b(" + "|".join(REMOVED) + r")\b")
 
 
 # ------------------------------------------------------------------------------
@@ -116,13 +143,15 @@ def check(output):
 
 
 def main():
-    if len(sys.argv) == 3 and sys.argv[1] == "--check":
+    if len(sys.argv) == 4 and sys.argv[1] == "--check":
+        kit_layers(Path(sys.argv[3]))
         print(f"make_platform: {sys.argv[2]} tops out at {check(Path(sys.argv[2]))}")
         return
     if len(sys.argv) != 3:
-        sys.exit("usage: make_platform.py SOURCE_PLATFORM_DIR OUTPUT_DIR | --check PLATFORM_DIR")
+        sys.exit("usage: make_platform.py SOURCE_PLATFORM_DIR OUTPUT_DIR | --check PLATFORM_DIR SOURCE_PLATFORM_DIR")
     source = Path(sys.argv[1])
     output = Path(sys.argv[2])
+    kit_layers(source)
 
     if output.exists():
         shutil.rmtree(output)

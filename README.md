@@ -236,7 +236,7 @@ power feed points and views for the chip.
 | `make scan-shift` | shift simulation through all 17 chains of the placed or final database (about 5 minutes on four cores) |
 | `make clock-report` | insertion delay, skew and port-register spread of the tree at SS |
 | `make grid-share-final`, `make ir-sections` | the grid's share of the M6 and M7 tracks, and the worst static drop of each M7 section |
-| `make gds-layers` | no shape above M7 in the GDS (`make gds-layers-bad` shows it failing on an M8 shape) |
+| `make gds-layers` | no shape on any metal or via layer above M7 in the GDS: every routing and cut layer that the kit's technology LEF lists after M7 (V7, M8, V8, M9, V9, Pad) is refused, implant, marker, boundary and text layers pass (`make gds-layers-bad`: a small GDS with allowed layers passes, and one with a shape on each of V7, M8, V8, M9 and V9 fails) |
 | `make layout-image`, `make layout-routed` | the two pictures in `runs/` |
 | `bash .ci/run` | everything that CI runs |
 
@@ -247,7 +247,7 @@ rerun it.
 CI runs the model's checks, the case check, the four-state simulation,
 release 1.1's bench, the patched copy's bench with coverage and mutants, the flow through global placement with its
 checks, `signoff run --early` on the placed database, the SLVT share and
-the GDS layer check on its bad input. `make signoff` takes hours and runs
+the GDS layer check on its good and bad inputs. `make signoff` takes hours and runs
 outside CI.
 
 CI runs in three lanes on eight cores: the model checks, the benches of
