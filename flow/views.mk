@@ -13,6 +13,7 @@ VIEWS_TOP      = pasubio_tf
 VIEWS_DB       = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_KIT      = $(FLOW_HOME)/platforms/asap7
 VIEWS_TECH_LEF = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
+VIEWS_KIT_LEF  = $(VIEWS_KIT)/lef/asap7_tech_1x_201209.lef
 VIEWS_LYP      = $(VIEWS_KIT)/KLayout/asap7.lyp
 VIEWS_LYT      = $(FLOW_PLATFORM)/KLayout/asap7.lyt
 VIEWS_BASE     = $(VIEWS_OUT)/$(VIEWS_TOP)
@@ -104,7 +105,7 @@ $(VIEWS_BASE)_%_late.lib $(VIEWS_BASE)_%_early.lib: $(VIEWS_BASE)_%.spef $(VIEWS
 views: $(VIEWS_FILES) $(VIEWS_SEQ)
 	@status=0; \
 	rm -f $(VIEWS_OUT)/checks/compare*.txt; \
-	$(call views_run,gds,$(PYTHON_EXE) $(FLOW_ROOT)/scripts/gds_layers.py $(VIEWS_BASE).gds $(VIEWS_LYP) $(VIEWS_LYT) $(VIEWS_TOP)) \
+	$(call views_run,gds,$(PYTHON_EXE) $(FLOW_ROOT)/scripts/gds_layers.py $(VIEWS_BASE).gds $(VIEWS_KIT_LEF) $(VIEWS_LYP) $(VIEWS_LYT) $(VIEWS_TOP)) \
 	  || status=1; \
 	for corner in $(VIEWS_CORNERS); do \
 	  if cmp -s <(grep -v '^\*DATE' $(VIEWS_BASE)_$$corner.spef) <(grep -v '^\*DATE' $(VIEWS_SPEF)/$$corner.spef); then \
