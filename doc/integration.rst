@@ -46,7 +46,7 @@ Die                             377.46 x 152.28 um, 57,479.6 um2
 Core                            1.08 to 376.38 um by 1.08 to 151.20 um
 Core area                       375.30 x 150.12 um, 56,340.0 um2
 Margin, die to core             1.08 um on every side
-Layers                          M1 to M7, no shape above M7 (R12)
+Layers                          M1 to M7, no shape above M7 (R14)
 Utilization                     50% at placement, 53% routed (R12)
 =============================== =========================================
 

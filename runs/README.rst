@@ -153,3 +153,12 @@ column counts the detailed router's markers.
      - 0
      - router 0; checker 140 before and after
      - 29,794 (release 1.1)
+   * - R14
+     - GDS layer check refuses every metal and via layer above M7 of the kit's LEF; release 1.1 rebuilt from an empty build folder on a new machine (``runs/r14_gds_layers.rst``)
+     - routed, ECO, full sign-off: SIGNOFF PASS, recorded figures equal to R12's; --release PASS
+     - +5.3 (-16.5 before the ECO)
+     - 0.00
+     - +2.2
+     - 0
+     - 0
+     - 29,794 (design area)

@@ -30,7 +30,10 @@ of the specification stays missed and is listed in `signoff/pending` as the
 project's own row: the clock insertion delay at the latest register
 (350.7 ps against 300 ps), which the sign-off's `clocks` check does not
 judge (section "Closed and open"). R13 rebuilt release 1.1 from a clean
-checkout to the same databases and signed it off again with the new views.
+checkout to the same databases and signed it off again with the new views,
+and R14 rebuilt it from an empty build folder on a new machine: SIGNOFF PASS
+with the same recorded figures, and the mended GDS layer check passes on
+its GDS (`runs/r14_gds_layers.rst`).
 Release 1.2, the refit counter by ECO, is not closed (section "Release
 1.2").
 
@@ -60,7 +63,7 @@ SRAM view, which gives the macros' power and the timing through a macro.
 | Standard cells | about 50,000 (estimate); sign-off ceiling 150,000 after synthesis | 113,387 after synthesis (113,368 by the sign-off's count), 129,610 routed | R12 | 6e972ff |
 | Utilization at start | 50% | 50% at placement, 53% routed with repair and hold buffers | R12 | 6e972ff |
 | Outline | width 2.5 times the height; die 57,470 to 57,490 um2 | core 375.30 x 150.12 um, die 377.46 x 152.28 um (57,480 um2) | R12 sign-off | 6e972ff |
-| Layers | M1 to M7 | no shape above M7 (`make gds-layers`) | R12 | 6e972ff |
+| Layers | M1 to M7 | no shape on any metal or via layer above M7 (`make gds-layers`: V7, M8, V8, M9, V9 and Pad refused) | R14 (release 1.1 rebuilt) | 3f252dc |
 | Clock tree | insertion at most 300 ps at SS; port registers within 30 ps of the mean | insertion 328.7 ps mean, 350.7 ps at the latest register (miss; best 349.3 ps at R08), skew 50.8 ps; port registers within 10.9 ps of the mean | R12 (`make clock-report`, extracted) | 6e972ff |
 | SLVT share | at most 35% of cells | 10.4% | R12 (`make vt-share`) | 6e972ff |
 | M7 share of the grid | reported | 22.1% per rail over the left and fit sections, 10.8% over the right; M6 3.6% per rail | R12 (`make grid-share-final`) | 6e972ff |
